@@ -1,0 +1,133 @@
+.. ==========================================================================
+.. design_review.rst  Findings on the plan and their coverage
+.. ==========================================================================
+
+=========================
+Orthite-HDR design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. A second reading of the plan added cases R2-1 to
+R2-3. Each finding is listed in the following table with its severity, the
+fix and the test or run that covers it. The status column says whether that
+test or run has been carried out on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - A sustained stream took window n+1 at once and ran its row pass after
+       its last beat, about 6,000 cycles of latency against 3,500.
+     - Serious
+     - Admission is paced: ``pix_ready`` opens 448 cycles before the engine
+       can take the row pass, and the row reader follows the writes.
+     - Bench run ``workload``: ``FIGURE latency_cycles`` (largest over
+       every tile) and ``FIGURE cycles_per_tile``.
+     - Open
+   * - DR-2
+     - Spectra banks in FS faced their read port away from the cross-power
+       and peak, so 158 signals crossed a macro row.
+     - Serious
+     - Spectra banks are placed N.
+     - Floorplan check in CI (orientation per instance), layout picture.
+     - Open
+   * - DR-3
+     - A freeze gate of "within 5% of 11.111 ns" admits paths longer than
+       the base period.
+     - Serious
+     - The RTL is frozen only when placed timing meets 11.111 ns with
+       0.556 ns of positive slack at the slow corner.
+     - Placement run at 11.111 ns recorded in runs/.
+     - Open
+   * - DR-4
+     - A ratio written for the next frame blended the last tile of the old
+       frame at the new ratio.
+     - Serious
+     - Settings are sampled at the accepted first beat and kept with the
+       window's buffer for the row reader, warp and status.
+     - Bench run ``settings``.
+     - Open
+   * - DR-5
+     - A window closed by an early ``pix_last`` hung the row reader, and a
+       fixed count of 1,600 misframed every later window.
+     - Serious
+     - A window ends at 1,600 beats or an early ``pix_first``, short windows
+       are filled with zero beats, surplus beats are dropped, all flagged.
+     - Bench run ``framing``.
+     - Open
+   * - DR-6
+     - The west edge carries 105 pins, not 104.
+     - Minor
+     - Stated as 105.
+     - Pin-side check in CI.
+     - Open
+   * - DR-7
+     - Shift-mode uncertainty of ``clk_core`` was 0.349 ns where 3% of
+       40 ns is 1.200 ns.
+     - Minor
+     - 1.200 ns for both clocks in shift.
+     - Sign-off check ``sdc`` in mode shift.
+     - Open
+   * - DR-8
+     - Equal die margins give an aspect of 1.594, not 1.6.
+     - Minor
+     - West and east margins are 1.6 times the south and north margins.
+     - Floorplan check in CI (aspect within 0.5%).
+     - Open
+   * - DR-9
+     - The engine takes one sample a cycle, so the cross-power cannot trail
+       the column pass, and two reads of one spectra port could meet.
+     - Minor
+     - The cross-power feeds the first inverse pass. Z[k] and Z[-k] lie in
+       different banks.
+     - RTL assertion on every SRAM port (at most one requester a cycle),
+       active in every bench run.
+     - Open
+   * - DR-10
+     - Read address pins of port 1 lie on the macro's east and south edges.
+     - Minor
+     - The read address takes a vertical gap.
+     - Placed timing report of the read-address paths.
+     - Open
+   * - DR-11
+     - The SRAM has a typical view only. A sibling macro's 100 C view gives
+       5.9 to 7.8 ns for the falling-edge read.
+     - Minor
+     - None inside the sign-off model. The half-cycle read is listed as a
+       model risk and its figures are estimates.
+     - Specification, section on timing risks.
+     - Listed
+   * - R2-1
+     - A reset of one domain alone left the core's settings and the
+       register file different.
+     - Serious
+     - All settings are sent again after either reset. The core admits no
+       window until it has them.
+     - Bench runs ``reset_core`` and ``reset_apb``.
+     - Open
+   * - R2-2
+     - An early ``pix_last`` on the last window of a stream left the window
+       open, with no status beat.
+     - Serious
+     - An accepted early ``pix_last`` ends the window, which is completed
+       with zero beats and flagged short.
+     - Bench run ``framing`` (last window of the run).
+     - Open
+   * - R2-3
+     - Scan capture with both clocks pulsing together has no hold check
+       between the domains.
+     - Serious
+     - Each capture cycle pulses exactly one of the two clocks. The rule is
+       in the interface specification and the integration notes.
+     - Scan simulation script (capture procedure pulses one clock).
+     - Open

@@ -1,0 +1,272 @@
+.. ==========================================================================
+.. specification.rst  Orthite-HDR block specification
+.. ==========================================================================
+
+===============================
+Orthite-HDR block specification
+===============================
+
+1. Function
+===========
+
+Orthite-HDR merges the long and short exposures of a 1280 x 1024 sensor into
+16-bit linear HDR, one 32 x 32 tile at a time. For each tile the frame-store
+DMA sends a 40 x 40 window of both exposures. The block finds the shift
+between them by phase correlation on the central 32 x 32, warps the short
+exposure onto the long one, and blends the two with a ghost weight and a
+saturation rule. The long exposure is the reference and the short one the
+alternate. The alternate is multiplied by the exposure ratio (long over
+short, 1.0 to 16.0) before any use, so both share the long exposure's scale.
+
+The block is one flat level, ``orthite_hdr``, in sky130hd with ten
+512 x 32 SRAMs and two clocks. The ports, the window protocol, the status
+beat and the registers are specified in the interface specification. The
+arithmetic of every stage is specified in the data path arithmetic chapter.
+
+2. Data flow
+============
+
+2.1 Units
+---------
+
+The units are the RTL's modules, listed in the following table.
+
+======================  ==================================================================
+Module                  Function
+======================  ==================================================================
+orthite_input           Accepts beats, frames windows, writes both exposures into the
+                        free pixel buffer, keeps the settings with the window
+orthite_row_reader      Reads the central 32 x 32, scales the short pixel by the ratio,
+                        applies the window, packs long as real and short as imaginary
+orthite_fft             Radix-2^2 single-path delay-feedback 32-point pipeline, one
+                        complex sample per cycle, forward and inverse
+orthite_transpose       Pass sequencing, transpose bank addressing with bit reversal,
+                        block-floating-point shifts
+orthite_cross_power     Splits the two spectra, forms the cross-power and normalizes it
+                        through a reciprocal square-root table
+orthite_peak            Running maximum at one sample per cycle, parabolic fit to
+                        1/16 pixel
+orthite_warp_blend      Bilinear shift of the short window, ghost weight, saturation-aware
+                        blend to 16 bits
+orthite_output          HDR pixel stream and the status beat of each tile
+orthite_regs            APB register file and the clock-domain crossings
+orthite_sram,           Wrappers, the only places where kit cells and macros are
+orthite_clock_gate,     instantiated
+orthite_sync,
+orthite_reset_sync
+======================  ==================================================================
+
+2.2 Passes
+----------
+
+The engine runs four passes of 1,024 samples for each tile pair. Both real
+tiles travel as one complex tile (long as real, short as imaginary) and are
+separated after the forward transform by conjugate symmetry. The passes are
+given in the following table.
+
+======  =========  =======================  =========================  ======================
+Pass    Direction  Source                   Frames of 32               Destination
+======  =========  =======================  =========================  ======================
+P0      forward    row reader               rows y                     transpose banks
+P1      forward    transpose banks          columns kx                 spectra banks
+P2      inverse    cross-power              rows ky                    transpose banks
+P3      inverse    transpose banks          columns x                  spectra banks, peak
+======  =========  =======================  =========================  ======================
+
+A pass starts only after the previous pass of the same tile has been
+written, so each pass costs 1,024 cycles plus the engine's latency and the
+memory turnaround. The budget is 64 cycles a pass, which gives
+4 x 1,088 = 4,352 cycles per tile pair. The row pass of the next tile may
+enter the engine directly behind the last inverse pass. Between passes the
+block-floating-point shift of the next pass is taken from the OR of the
+magnitudes of the previous pass's outputs, so the data keep their full
+precision without a per-sample exponent.
+
+2.3 Pacing, throughput and latency
+----------------------------------
+
+Central row ``r`` of a window is complete at beat ``40 r + 196``. A row pass
+that starts 448 beats into the window reads row ``r`` at about cycle
+``448 + 32 r``, which never overtakes the writes and ends near beat 1,472.
+``pix_ready`` therefore opens for a window 448 cycles before the engine can
+take its row pass, and not before a pixel buffer is free. The row reader
+still checks every row before reading it, so a stalled DMA only delays the
+pass.
+
+The latency budget, from the last input beat to the first merged pixel with
+no back-pressure, is given in the following table.
+
+=================================================================  ========
+Step                                                               Cycles
+=================================================================  ========
+Row pass ends before the last beat, column pass has started        0
+Remainder of the column pass after the last beat                   961
+Cross-power pipeline                                               24
+First inverse pass and drain                                       1,088
+Second inverse pass and drain                                      1,088
+Peak, neighbour reads and fit                                      32
+Warp and blend pipeline to the first ``hdr_valid``                 24
+Total, against a limit of 3,500                                    3,217
+=================================================================  ========
+
+With pacing every tile of a sustained stream sees the latency of an isolated
+one. The period stays at 4,352 cycles or less, because the other pixel
+buffer is free about 2,800 cycles before it is needed. At 86 MHz this is
+20.2 Mpixel/s, enough for 15 frame/s of 1280 x 1024, and 21.2 Mpixel/s at
+90 MHz. The measured figures are in the README's results table with the run
+that made them.
+
+3. Memories
+===========
+
+All ten memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` inside
+``orthite_sram``. Port 0 reads and writes, port 1 reads. The macro samples
+its inputs on the rising edge and gives read data after the falling edge.
+The wrapper registers the data on the next rising edge with no logic in
+between, so a read has a latency of two cycles. The memories and their
+users are given in the following table.
+
+=====================  ======================  ===========================  =====================
+Instance               Role                    Port 0                       Port 1
+=====================  ======================  ===========================  =====================
+u_pix_short_even_a     buffer A, even rows     input writes, warp reads     row reader
+u_pix_short_odd_a      buffer A, odd rows      input writes, warp reads     row reader
+u_pix_long_a           buffer A, long centre   input writes, warp reads     row reader
+u_pix_short_even_b     buffer B, even rows     input writes, warp reads     row reader
+u_pix_short_odd_b      buffer B, odd rows      input writes, warp reads     row reader
+u_pix_long_b           buffer B, long centre   input writes, warp reads     row reader
+u_transpose_0          rows 0 to 15            P0 and P2 write              P1 and P3 read
+u_transpose_1          rows 16 to 31           P0 and P2 write              P1 and P3 read
+u_spectra_0            Z, surface (half)       P1 and P3 write              cross-power, peak
+u_spectra_1            Z, surface (half)       P1 and P3 write              cross-power, peak
+=====================  ======================  ===========================  =====================
+
+Each pixel word holds two horizontally adjacent pixels in 16-bit lanes,
+written with the byte mask. The short window is split by row parity into
+400 words per memory, so the warp reads one even and one odd row each
+cycle. The long exposure keeps only its central 32 x 32 in 512 words.
+
+Z[k] and Z[-k] are kept in different spectra banks (columns 1 to 15 in
+bank 0, 17 to 31 in bank 1, columns 0 and 16 split by row), so the
+cross-power reads both in one cycle. The port schedule is given in the
+following table. No port is asked for two accesses in one cycle, and an RTL
+assertion checks this in every simulation.
+
+=====================  ===========================  ===========================
+Memory group           Port 0 in use                Port 1 in use
+=====================  ===========================  ===========================
+Pixel buffer (tile n)  window input, then warp      row pass of tile n
+Transpose banks        P0 and P2 engine output      P1 and P3 engine input
+Spectra banks          P1 and P3 engine output      P2 cross-power, then fit
+=====================  ===========================  ===========================
+
+4. Clocks, resets and modes
+===========================
+
+The clocks are given in the following table. The setup uncertainty of
+``clk_core`` stays at 0.349 ns in the 90 MHz revision, because the revision
+keeps the base's limits.
+
+=========  ==============================  ============  ===========  ============  =======
+Clock      Period in func                  Setup unc.    Shift        Setup unc.    Hold
+                                           (func)        period       (shift)       unc.
+=========  ==============================  ============  ===========  ============  =======
+clk_core   11.627 ns (86 MHz), 11.111 ns   0.349 ns      40 ns        1.200 ns      0.050 ns
+           in the ECO revision
+clk_apb    20 ns, asynchronous             0.600 ns      40 ns        1.200 ns      0.050 ns
+=========  ==============================  ============  ===========  ============  =======
+
+Timing is signed off at ss_100C_1v60 with maximum RC, with hold also at
+ff_n40C_1v95 with minimum RC, and 5% OCV on cells and nets. The SRAMs have a
+typical view only and take a 10% derate.
+
+The port budgets count from the mean clock arrival at the registers. Inputs
+of the pixel, HDR and status interfaces get 40% of the ``clk_core`` period
+(4.651 ns at 86 MHz) and their outputs 45% (5.232 ns). APB gets 50% of the
+``clk_apb`` period each way. The minimum delay of every budget is 0.
+
+In mode func, ``scan_en`` and ``scan_mode`` are 0. In mode shift both are 1
+and both clocks run at 25 MHz. Capture uses the functional constraints at
+the shift clock and is covered by func, with exactly one clock pulsing in a
+capture cycle.
+
+Settings cross from ``clk_apb`` to ``clk_core`` by a request and acknowledge
+handshake with two-stage synchronizers, and counters and status cross back
+the same way. No multi-bit value crosses without a qualifying synchronized
+strobe.
+
+5. Timing plan and risks
+========================
+
+The base must close at 11.627 ns at the slow corner with scan flops, clock
+gates, OCV and uncertainty. The RTL is frozen only when placed timing meets
+11.111 ns with 0.556 ns (5%) of positive slack, because the ECO revision may
+only size, buffer, clone and move at most 5% of the instances with the
+clock tree frozen.
+
+A full adder takes about 1.2 ns at the slow corner, so every multiplier of
+the engine, the cross-power and the warp is split into at least three
+register stages. The running maximum of the peak unit compares and selects
+one sample per cycle and holds only the compare and the index update in
+that cycle.
+
+An SRAM read has half a cycle (5.56 ns at 90 MHz) from the falling edge to
+the capture register. The typical output delay of 0.38 to 0.53 ns, derated
+by 10%, leaves more than 4 ns for the wire to a register within about
+100 um of the pins. These figures rest on a typical-only model and are
+estimates. The kit's 100 C view of a smaller sibling macro gives 5.9 to
+7.8 ns for the same arc, which would leave no half-cycle read at all, so
+the read path is a model risk. The macros' 0.04 ns slew limit on address
+and mask pins is met by no cell, so those pins carry the SDC's own
+transition limit.
+
+6. Floorplan
+============
+
+The floorplan chapter of the implementation notes derives the outline,
+the macro rows and the grid from the first synthesis. The plan that it
+follows is given here.
+
+The macros stand in three rows placed from the data flow, in orientations
+N, FN, S and FS only, never turned by 90 degrees.
+
+==============  ===================================================  =========================
+Row             Contents                                             Ports face
+==============  ===================================================  =========================
+South band      input, warp and blend, output and status logic,      ..
+                registers in the west end
+Row 1           the four short-exposure buffers                      port 0 south, port 1 north
+Channel 1       row reader                                           ..
+Row 2           u_pix_long_a, u_transpose_0, u_transpose_1,          transpose port 1 north
+                u_pix_long_b
+Channel 2       FFT engine                                           ..
+Row 3           u_spectra_0, u_spectra_1 near the centre, N          port 0 south, port 1 north
+North band      cross-power, reciprocal table, peak                  ..
+==============  ===================================================  =========================
+
+Utilization is taken as OpenROAD reports it, the standard cells and macros
+over the core area, on the synthesized netlist with scan flops before taps,
+buffers and the clock tree, at 46%. The core has an aspect of 1.6:1 with
+the long edge south, and the die keeps 1.6:1, so its west and east margins
+are 1.6 times its south and north margins. Vertical gaps between macros are
+at least 60 um. Channels that carry buses into a gap get soft placement
+blockages at the gap's mouth. Signals route on met1 to met4. The grid uses
+met1 rails, met4 vertical straps in the channels and met5 horizontal straps
+over the whole core, joined to each SRAM's met4 ring, and is fed through
+its met5 straps at the west and east edges. Static drop is at most 3% per
+rail with 5 mW per SRAM.
+
+``clk_core`` enters on the west edge and is buffered to a trunk along
+channels 1 and 2, with a clock gate for each unit. The SRAM clock pins hang
+on the register tree. ``clk_apb`` drives a small tree near the registers.
+
+7. Test
+=======
+
+Every flop is a mux-D scan flop. Eight chains in ``clk_core`` and one in
+``clk_apb`` are stitched by location after the first global placement, and
+no chain ends on the first stage of a synchronizer. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells with ``scan_en`` on the test enable.
+``scan_mode`` bypasses the reset synchronizers and holds the SRAMs' chip
+selects inactive during shift. Each capture cycle pulses exactly one of the
+two clocks.
