@@ -1,0 +1,19 @@
+// ------------------------------------------------------------------
+// orthite_clock_gate.sv  Latch-based clock gate with test enable
+// ------------------------------------------------------------------
+
+module orthite_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  sky130_fd_sc_hd__sdlclkp_1 u_icg (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule
