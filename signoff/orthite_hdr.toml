@@ -1,0 +1,91 @@
+# ------------------------------------------------------------------
+# orthite_hdr.toml  Sign-off configuration of the 86 MHz base
+# ------------------------------------------------------------------
+
+include = "signoff/orthite_hdr.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/orthite_hdr/synth/synth.v"
+def   = "build/orthite_hdr/final/final.def"
+gds   = "build/orthite_hdr/final/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/orthite_hdr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/orthite_hdr_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Ports and macro pins
+# ------------------------------------------------------------------
+
+# The specification names no outside driver or load, so a mid-size buffer
+# and 10 fF stand for the neighbouring logic.
+[[timing.port]]
+name    = "*"
+driver  = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+# Shift mode keeps the functional shares of the 40 ns shift period.
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 45]
+
+[[timing.macro_pin]]
+name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
+reason = "the SRAM view sets 0.04 ns on address and mask pins, which no sky130hd cell meets; they are held to the SDC's 0.5 ns, the view's own limit on its other inputs"
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in layout, after synthesis"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.event_ack", "u_regs.event_req_core", "u_regs.settings_ack_core", "u_regs.settings_req"]
+reason = "request and acknowledge levels of the settings and event handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.settings_hold"]
+reason = "settings held stable from request to acknowledge, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.event_hold"]
+reason = "status copy held stable from request to acknowledge, taken on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_apb_n"]
+reason = "asynchronous reset pins, released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_apb_n"]
+reason = "scan_mode bypasses the reset synchronizers, so the pins drive the domains directly in test"
