@@ -80,7 +80,7 @@ only when all of the following hold:
   and since the last register reset (section 6.3),
 * ``CTRL.enable`` is 1,
 * one of the two pixel buffers is free,
-* the engine can take the window's row pass within 448 cycles, or is idle.
+* the engine can take the window's row pass within 480 cycles, or is idle.
 
 The last condition paces admission so that the row pass runs while the
 window is still arriving. Once a window has started, ``pix_ready`` stays 1
@@ -107,7 +107,10 @@ Beats with no window open                Accepted and dropped until the next    
 =======================================  =============================================  ==============
 
 A tile built from a short window is merged like any other, with zero pixels
-in the filled part. The surplus flag is reported in the status beat of the
+in the filled part. An early ``pix_first`` is held in the input stage with
+the settings in force when it was accepted, and starts its window once the
+other pixel buffer is free and the pacing condition holds. ``CTRL.enable``
+is not checked again for a held beat. The surplus flag is reported in the status beat of the
 next window that starts. Both flags also set sticky bits in ``STICKY``.
 
 4. HDR output
@@ -173,8 +176,11 @@ and returns ``apb_pslverr`` = 1.
 ------------------
 
 ``STICKY``, ``TILES`` and ``LAST`` reflect the core. While the core is in
-reset, an access to them returns ``apb_pslverr`` = 1 and reads 0, and a
-write has no effect. Otherwise they are copies held on the register side
+reset, and for two ``clk_apb`` cycles after its synchronized reset ends, an
+access to them returns ``apb_pslverr`` = 1 and reads 0, and a write has no
+effect. ``STICKY`` is cleared by either reset. ``TILES`` and ``LAST`` are
+cleared by the core reset and survive a register reset, because the core
+sends them again. Otherwise they are copies held on the register side
 and updated through the clock-domain crossing after each status beat. A
 read while a tile completes returns either the old or the new value, never a
 mix. A write of 1 to a ``STICKY`` bit in the same cycle as a new event for

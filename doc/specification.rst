@@ -88,8 +88,11 @@ precision without a per-sample exponent.
 Central row ``r`` of a window is complete at beat ``40 r + 196``. A row pass
 that starts 448 beats into the window reads row ``r`` at about cycle
 ``448 + 32 r``, which never overtakes the writes and ends near beat 1,472.
-``pix_ready`` therefore opens for a window 448 cycles before the engine can
-take its row pass, and not before a pixel buffer is free. The row reader
+``pix_ready`` therefore opens for a window 480 cycles before the engine can
+take its row pass, and not before a pixel buffer is free. The lead is 32
+cycles longer than the 448 of the row arithmetic, because with 448 the last
+row stalled the reader by one engine slot and stretched the period to
+4,320 cycles. The row reader
 still checks every row before reading it, so a stalled DMA only delays the
 pass.
 

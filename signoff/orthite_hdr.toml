@@ -41,6 +41,18 @@ modes      = ["shift"]
 input_pct  = [0, 40]
 output_pct = [0, 45]
 
+# Scan ports keep the functional shares of their chain's clock: chains 0
+# to 7 shift on clk_core and chain 8 on clk_apb.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func"]
+output_pct = [0, 45]
+
 [[timing.macro_pin]]
 name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the SRAM view sets 0.04 ns on address and mask pins, which no sky130hd cell meets; they are held to the SDC's 0.5 ns, the view's own limit on its other inputs"
@@ -85,7 +97,22 @@ from   = ["rst_core_n", "rst_apb_n"]
 reason = "asynchronous reset pins, released through two-stage synchronizers"
 
 [[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_apb_reset_sync.sync_stage2", "u_core_reset_sync.sync_stage2"]
+reason = "each synchronized reset clears the synchronizer that reports it to the other domain"
+
+[[crossing]]
 scheme = "other"
 modes  = ["shift"]
 from   = ["rst_core_n", "rst_apb_n"]
 reason = "scan_mode bypasses the reset synchronizers, so the pins drive the domains directly in test"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field lies in these bits"
