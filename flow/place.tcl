@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------
+# place.tcl  Repair, detailed placement and congestion
+# ------------------------------------------------------------------
+
+source flow/open.tcl
+
+set results $::env(RESULTS)
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Scan enable and test mode are held by case analysis in the functional
+# constraints, which would leave their thousands of loads unbuffered. They
+# are freed for the repair so that both get buffer trees.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+estimate_parasitics -placement
+repair_design
+
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# ------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------
+
+# Tie cells keep a free site on each side, because some neighbours break
+# the npc.2 rule next to them.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Checks and results
+# ------------------------------------------------------------------
+
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+    error "the constraints leave endpoints, clocks or loops unchecked"
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_db  $results/placed.odb
+write_def $results/placed.def
+
+# ------------------------------------------------------------------
+# Congestion
+# ------------------------------------------------------------------
+
+tee -file $results/congestion.txt \
+    [list global_route -allow_congestion -verbose -congestion_report_file $results/congestion.rpt]
+
+# ------------------------------------------------------------------
+# Static drop estimate
+# ------------------------------------------------------------------
+
+# Each rail is fed only at its supply pins on the west and east edges, as
+# in sign-off, and not over a bump array. The voltage is the slow corner's.
+file delete $results/ir_drop.txt
+foreach net_name {VDD VSS} volts [list $supply_volts 0.0] {
+    set sources $results/$net_name.sources
+    set file [open $sources w]
+    foreach bpin [[$block findBTerm $net_name] getBPins] {
+        foreach box [$bpin getBoxes] {
+            puts $file [format "%.3f, %.3f, %.3f, %.2f" [expr {[$box xCenter] * $um}] [expr {[$box yCenter] * $um}] \
+                [expr {[$box getDY] * $um}] $volts]
+        }
+    }
+    close $file
+    tee -append -file $results/ir_drop.txt [list analyze_power_grid -net $net_name -vsrc $sources]
+}

@@ -1,0 +1,88 @@
+# ------------------------------------------------------------------
+# settings.tcl  Layout settings of orthite_hdr by stage
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+set site_name           unithd
+
+# Standard cells with scan flops plus macros, over the core area
+set utilization_pct     46
+set core_aspect         1.6
+
+# West and east die margins are 1.6 times the south and north ones, so
+# the die keeps the core's aspect. Both are whole sites and rows.
+set margin_rows         7
+set margin_sites        66
+
+# Macro rows from south to north: band below the row in um, orientation,
+# layout (spread from edge to edge, or centred) and instances west to east
+set macro_rows {
+    {230 N spread {u_pix_short_even_a u_pix_short_odd_a u_pix_short_even_b u_pix_short_odd_b}}
+    {230 N spread {u_pix_long_a u_transpose_0 u_transpose_1 u_pix_long_b}}
+    {230 N centre {u_spectra_0 u_spectra_1}}
+}
+
+# Macro tops sit 0.8 um above a multiple of 6.9 um, which lets the
+# router reach the pins on the top edge without overflow.
+set macro_top_step      6.9
+set macro_top_offset    0.8
+
+# Spacing and keep-out around macros
+set min_gap             60.0
+set centre_gap          100.0
+set macro_halo          10.0
+
+# Pins
+set pin_order_file      flow/pin_order.csv
+set south_pin_layer     met2
+set west_pin_layer      met3
+set south_pin_tracks    10
+set west_pin_tracks_max 4
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+# Taps stand 28 um apart in each row and are offset by half in the next,
+# so no cell is more than 14 um from one.
+set tap_master          sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance        14
+
+# Rails, straps and supply voltage
+
+set rail_width          0.48
+set met4_strap_width    1.6
+set met4_strap_pitch    55.2
+set met5_strap_width    3.2
+set met5_strap_pitch    61.2
+set supply_volts        1.60
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set dont_use_cells      {*__probe_* *__lpflow_* *__macro_sparecell *__dlx* *__dlr* *__dlclkp*}
+
+set signal_layers       met1-met4
+set clock_layers        met3-met4
+set place_density       0.55
+
+# Scan chains per clock, ordered over bands of this height
+set scan_chains         {clk_core {0 1 2 3 4 5 6 7} clk_apb {8}}
+set scan_band           40.0
+
+# ------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------
+
+set cts_root_buffer     sky130_fd_sc_hd__clkbuf_16
+set cts_buffers         {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_max_skew        0.300
+
+# Hold is repaired with margin at the fast corner, because placement
+# parasitics read short against the extracted ones.
+set setup_margin        0.000
+set hold_margin         0.150
