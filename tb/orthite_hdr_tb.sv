@@ -63,6 +63,8 @@ module orthite_hdr_tb;
   localparam int PLAN_APB_RESET      = 3;
   localparam int PLAN_BOTH_RESET     = 4;
   localparam int PLAN_DRAIN          = 5;
+  localparam int PLAN_RESET_OUTPUT   = 6;
+  localparam int PLAN_SEGMENT_RACE   = 7;
 
   localparam logic [31:0] PLAN_END = 32'hFFFF_FFFF;
 
@@ -776,17 +778,25 @@ module orthite_hdr_tb;
           queue_segment(segment);
         end
 
-        PLAN_CORE_RESET, PLAN_APB_RESET, PLAN_BOTH_RESET: begin
+        // The argument counts beats of the last queued segment, or for
+        // PLAN_RESET_OUTPUT pixels of the tile on the HDR port, so that the
+        // reset lands while the warp unit holds a pixel for the port.
+        PLAN_CORE_RESET, PLAN_APB_RESET, PLAN_BOTH_RESET, PLAN_RESET_OUTPUT: begin
           target = driver_tail - 1;
-          while (driver_head < target || (driver_head == target && driver_beat < plan_argument(entry))) begin
-            @(posedge clk_core);
+          if (kind == PLAN_RESET_OUTPUT) begin
+            while (!(hdr_valid === 1'b1 && pixel_index >= plan_argument(entry))) @(posedge clk_core);
+            $display("INFO core reset at HDR pixel %0d of output tile %0d", pixel_index, pixel_pos);
+          end else begin
+            while (driver_head < target || (driver_head == target && driver_beat < plan_argument(entry))) begin
+              @(posedge clk_core);
+            end
           end
           next_segment = -1;
           if (plan_mem[entry + 1] !== PLAN_END && plan_kind(entry + 1) == PLAN_SEGMENT) begin
             next_segment = plan_segment(entry + 1);
           end
           length_ns = plan_reset_ns > 0.0 ? plan_reset_ns : reset_min_ns + 10.0 * random_below(30);
-          reset_pulse(kind == PLAN_CORE_RESET ? RESET_CORE : kind == PLAN_APB_RESET ? RESET_APB : RESET_BOTH,
+          reset_pulse(kind == PLAN_APB_RESET ? RESET_APB : kind == PLAN_BOTH_RESET ? RESET_BOTH : RESET_CORE,
                       length_ns, next_segment);
           if (next_segment >= 0 && driver_tail > 0 && driver_list[driver_tail - 1] == next_segment) begin
             entry++;
@@ -798,12 +808,52 @@ module orthite_hdr_tb;
           check_tile_registers();
         end
 
+        PLAN_SEGMENT_RACE: begin
+          race_settings(segment, plan_segment(entry + 1));
+        end
+
         default: begin
           fail($sformatf("plan entry %0d has kind %0d", entry, kind));
         end
       endcase
       entry++;
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Settings race
+  // ------------------------------------------------------------------
+
+  // The segment's first beat is offered in the first core cycle after
+  // the register file loads its transfer hold register with a new GHOST
+  // value. The core takes settings only through a two-stage synchronizer,
+  // so the window must still be merged with the old ones.
+  task automatic race_settings(input int segment, input int next_segment);
+    if (segment_ratio(next_segment) != segment_ratio(segment) || segment_sat(next_segment) != segment_sat(segment)
+        || segment_ghost(next_segment) == segment_ghost(segment)) begin
+      fail("a settings race needs a next segment that differs in GHOST alone");
+    end
+    drain();
+    if (settings_differ(segment)) begin
+      write_settings(segment_ratio(segment), segment_ghost(segment), segment_sat(segment));
+    end
+    wait_core_cycles(4);
+    if (pix_ready !== 1'b1) begin
+      fail("pix_ready low before the settings race");
+    end
+
+    apb_write(ADDR_GHOST, segment_ghost(next_segment));
+    @(posedge clk_apb);
+    queue_segment(segment);
+    current_ghost = segment_ghost(next_segment);
+    repeat (2) @(posedge clk_core);
+    @(negedge clk_core);
+    if (segments_started != driver_tail) begin
+      fail("the raced window did not start in the second core cycle after the write");
+    end
+
+    wait_input_idle();
+    wait_settings_taken();
   endtask
 
   // ------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 import argparse
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -27,6 +28,8 @@ CORE_RESET = 2
 APB_RESET = 3
 BOTH_RESET = 4
 DRAIN = 5
+CORE_RESET_OUTPUT = 6
+SEGMENT_RACE = 7
 PLAN_END = 0xFFFFFFFF
 
 DEFAULT = model.Settings()
@@ -159,13 +162,16 @@ class BenchData:
         (directory / "pixels.hex").write_text("\n".join(lines) + "\n")
 
         names = {SEGMENT: "segment", SEGMENT_DURING: "segment, settings written during the previous window",
-                 CORE_RESET: "core reset", APB_RESET: "APB reset", BOTH_RESET: "both resets", DRAIN: "drain"}
+                 CORE_RESET: "core reset", APB_RESET: "APB reset", BOTH_RESET: "both resets", DRAIN: "drain",
+                 CORE_RESET_OUTPUT: "core reset", SEGMENT_RACE: "segment, GHOST written just before its first beat"}
         for test, entries in self.plans.items():
             lines = []
             for kind, argument, segment in entries:
                 note = names[kind]
-                if kind in (SEGMENT, SEGMENT_DURING):
+                if kind in (SEGMENT, SEGMENT_DURING, SEGMENT_RACE):
                     note += f" {segment} ({self.segments[segment][5]})"
+                elif kind == CORE_RESET_OUTPUT:
+                    note += f" at HDR pixel {argument}"
                 elif kind != DRAIN:
                     note += f" after {argument} beats"
                 lines.append(f"{kind << 28 | argument << 16 | segment:08x} // {note}")
@@ -212,6 +218,8 @@ def build():
         (SEGMENT, 0, core[3]), (SEGMENT, 0, core[4]),
         (CORE_RESET, 100, 0),
         (SEGMENT, 0, core[5]), (SEGMENT, 0, core[6]),
+        (CORE_RESET_OUTPUT, 500, 0),
+        (SEGMENT, 0, core[0]),
     ])
 
     apb_first = model.Settings(ratio=0x300, ghost_thr=100, ghost_shift=3, sat_knee=3000)
@@ -255,7 +263,7 @@ def build():
 
     framing_ratio = model.Settings(ratio=0x200)
     windows = [textured(200 + number, (0.25 * number - 1.0, 0.5 - 0.125 * number), 0x200)
-               for number in range(11)]
+               for number in range(14)]
 
     def window(number, **options):
         return window_stream(*windows[number], **options)
@@ -269,6 +277,10 @@ def build():
     no_last = data.stream("no_last", window(8, mark_last=False) + window(9))
     final_last = data.stream("final_last", window(10, count=701, last_at=700))
 
+    # Windows alternate between the buffers from A after reset, so these
+    # three land in B, A and B.
+    short_b = data.stream("short_b", window(11, count=600) + window(12) + window(13, count=1000, last_at=999))
+
     framing = [
         data.segment(early_first, framing_ratio),
         data.segment(early_last, framing_ratio),
@@ -277,6 +289,7 @@ def build():
         data.segment(both_marks, framing_ratio),
         data.segment(no_last, framing_ratio),
         data.segment(final_last, framing_ratio),
+        data.segment(short_b, framing_ratio),
     ]
     entries = []
     for segment in framing:
@@ -307,6 +320,10 @@ def build():
         data.stream("object_4", window_stream(*with_object(textured(404, (-1.5, -1.5), 0x100), 200))),
         data.stream("object_5", window_stream(*with_object(saturated(405, (0.75, 0.25), 0x300), 2500))),
     ]
+    # The window that races a GHOST write keeps the settings in force
+    # before it, because the core cannot take the new ones in time.
+    race_old = model.Settings(ratio=0x300)
+    race_new = model.Settings(ratio=0x300, ghost_thr=2000, ghost_shift=0)
     data.plan("settings", [
         (SEGMENT, 0, data.segment(settings_windows[0])),
         (SEGMENT_DURING, 0, data.segment(settings_windows[1], model.Settings(0x800, 20, 1, 2048))),
@@ -314,7 +331,16 @@ def build():
         (SEGMENT, 0, data.segment(settings_windows[3], model.Settings(0x1000, 0, 0, 0))),
         (SEGMENT, 0, data.segment(settings_windows[4], model.Settings(0x100, 4095, 15, 4095))),
         (SEGMENT_DURING, 0, data.segment(settings_windows[5], model.Settings(ratio=0x300))),
+        (SEGMENT_RACE, 0, data.segment(settings_windows[2], race_old)),
+        (SEGMENT, 0, data.segment(settings_windows[2], race_new)),
     ])
+
+    # The race window must show which threshold it was merged with.
+    raced = data.segments[data.segment(settings_windows[2], race_old)][3]
+    raced_window = model.form_windows(data.streams[settings_windows[2]][2])[0]
+    wrong, _ = model.process_window(raced_window, replace(race_old, ghost_thr=race_new.ghost_thr), WIDTH)
+    if data.tiles[raced][1] == [int(value) for value in wrong]:
+        raise ValueError("the settings race window does not depend on the ghost threshold")
 
     # ----------------------------------------------------------------
     # Extremes
@@ -333,6 +359,11 @@ def build():
     extremes.append(data.segment(bright, model.Settings(ratio=0x1000)))
     limit_y = data.stream("limit_y", window_stream(*textured(500, (0.0, -4.0), 0x400)))
     extremes.append(data.segment(limit_y, model.Settings(ratio=0x400)))
+
+    # The vertical fit of this window lies within a few LSBs of a step of
+    # sy, so a small error in the cross-power normalization shows.
+    fit_step = data.stream("fit_step", window_stream(*textured(1290, (0.9375, 3.0), 0x200, contrast=614.0)))
+    extremes.append(data.segment(fit_step, model.Settings(ratio=0x200)))
     entries = []
     for segment in extremes:
         entries += [(SEGMENT, 0, segment), (DRAIN, 0, 0)]
