@@ -77,6 +77,7 @@ include tools/flow.mk
 
 # Layout stages
 -include flow/flow.mk
+-include flow/signoff.mk
 
 .PHONY: all lint synth eq early clean FORCE
 

@@ -39,6 +39,26 @@ if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -l
     error "the constraints leave endpoints, clocks or loops unchecked"
 }
 
+# Every supply pin of every instance must sit on VDD or VSS.
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ne "POWER" && $type ne "GROUND"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$net isSpecial]} {
+            puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+            incr unconnected
+        }
+    }
+}
+if {$unconnected > 0} {
+    error "$unconnected supply pins are unconnected"
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -40,8 +40,8 @@ SUPPLY_PIN_LAYER = "met5"
 CHAIN_CLOCKS = {"clk_core": 8, "clk_apb": 1}
 FIRST_STAGE = "sync_stage1"
 
-NON_INVERTING = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
-INVERTING = re.compile(r"__(inv|clkinv)\w*_\d+$")
+NON_INVERTING = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)(?!inv)\w*_\d+$")
+INVERTING = re.compile(r"__(inv|clkinv|bufinv|clkinvlp)\w*_\d+$")
 CLOCK_GATE = re.compile(r"__(sdlclkp|dlclkp)_\d+$")
 SCAN_FLOP = re.compile(r"__sdf\w+_\d+$")
 
@@ -185,8 +185,11 @@ def read_def(path):
     for item in entries(section(text, "NETS", path)):
         name = item.split()[1]
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+", 1)[0])
-        for layer in re.findall(r"(?:ROUTED|FIXED|COVER|NEW)\s+(\w+)", item):
-            routed_layers[layer].add(name)
+        # A segment is a wire on its layer only with two or more points; a
+        # single point with a via (NEW li1 ( x y ) L1M1_PR) is a via alone.
+        for layer, body in re.findall(r"(?:ROUTED|FIXED|COVER|NEW)\s+(\w+)(.*?)(?=\bNEW\b|$)", item, re.S):
+            if len(re.findall(r"\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d*]+)?\s*\)", body)) >= 2:
+                routed_layers[layer].add(name)
     layout["nets"] = nets
     layout["routed_layers"] = routed_layers
     return layout

@@ -1,0 +1,194 @@
+# ------------------------------------------------------------------
+# signoff.mk  Own checks, continuous integration and full sign-off
+# ------------------------------------------------------------------
+
+include tools/checks.mk
+
+.PHONY: ci ci-signoff eq-place signoff own-checks check-scan check-xcheck check-clocks check-targets
+
+# ------------------------------------------------------------------
+# Layout under check
+# ------------------------------------------------------------------
+
+# The own checks read the final layout. Point CHECK_DEF at the placed DEF
+# to run them before routing.
+FINAL_DEF           ?= $(FINAL_DIR)/final.def
+CHECK_DEF           ?= $(FINAL_DEF)
+CHECK_FLOORPLAN_DEF ?= $(FLOORPLAN_DIR)/floorplan.def
+SCAN_CHAINS         ?= $(SCAN_DIR)/scan_chains.txt
+CHECK_DIR           ?= $(BUILD)/checks
+
+$(CHECK_DIR)/layout.sha256: FORCE
+	@python3 scripts/stamp.py $@ $(CHECK_DEF) $(LAYOUT_LEFS) scripts/write_netlist.tcl
+
+$(CHECK_DIR)/netlist.v: $(CHECK_DIR)/layout.sha256 $(SRAM_RUN_LEF)
+	LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(CHECK_DEF) NETLIST=$@.part \
+	    $(NETLIST_WRITE) > $(@D)/netlist.log 2>&1 || { tail -n 5 $(@D)/netlist.log; exit 1; }
+	mv $@.part $@
+
+# ------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------
+
+check-scan: $(CHECK_DIR)/scan_shift.txt
+
+$(CHECK_DIR)/scan_shift.txt: $(CHECK_DIR)/netlist.v $(SCAN_CHAINS) scripts/scan_shift.py \
+                             tests/scan/orthite_hdr_scan_tb.sv tools/checks.mk
+	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --log $(@D)/scan_shift.log \
+	    -- $(SCAN_SHIFT_SIM) 2>&1 | tee $@.part
+	mv $@.part $@
+
+# ------------------------------------------------------------------
+# Four-state reset check of the netlist
+# ------------------------------------------------------------------
+
+check-xcheck: $(CHECK_DIR)/xcheck.txt
+
+# The testbench prints XCHECK PASS only when no control output was unknown.
+$(CHECK_DIR)/xcheck.txt: $(CHECK_DIR)/netlist.v tests/xcheck/orthite_hdr_xcheck_tb.sv tools/checks.mk
+	$(NETLIST_XCHECK_SIM) > $(@D)/xcheck.log 2>&1 || { grep XCHECK $(@D)/xcheck.log; tail -n 5 $(@D)/xcheck.log; exit 1; }
+	grep XCHECK $(@D)/xcheck.log | tee $@.part
+	grep -q '^XCHECK PASS' $@.part
+	! grep -q 'XCHECK FAIL' $@.part
+	mv $@.part $@
+
+# ------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------
+
+check-clocks: $(CHECK_DIR)/clocks.txt
+
+# Corners are named as the Liberty files end. The RC rules are the kit's
+# calibre-derived sets, as sign-off takes them.
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_MODES   := func shift
+
+RC_RULES_DIR               := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES_ss_100C_1v60      := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES_tt_025C_1v80      := $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+RC_RULES_ff_n40C_1v95      := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
+CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(CHECK_DIR)/clocks/$(corner).$(mode).txt))
+
+# A report is named CORNER.MODE.txt.
+$(CHECK_DIR)/clocks/%.txt: $(CHECK_DIR)/layout.sha256 scripts/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+                           $(SRAM_RUN_LEF) $(SRAM_LIB)
+	mkdir -p $(@D)
+	LEF_FILES='$(LAYOUT_LEFS)' \
+	LIB_FILES='$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(basename $*).lib $(SRAM_LIB)' \
+	DEF_FILE=$(CHECK_DEF) \
+	SDC_FILE=constraints/$(DESIGN)_$(subst .,,$(suffix $*)).sdc \
+	CORNER=$(basename $*) MODE=$(subst .,,$(suffix $*)) \
+	RC_RULES=$(RC_RULES_$(basename $*)) RC_FILE=$(RC_FILE) \
+	REPORT=$@.part \
+	    $(CLOCK_REPORT) > $(@D)/$*.log 2>&1 || { tail -n 5 $(@D)/$*.log; exit 1; }
+	mv $@.part $@
+
+$(CHECK_DIR)/clocks.txt: $(CLOCK_REPORTS) scripts/check_clocks.py flow/settings.tcl
+	python3 scripts/check_clocks.py --reports $(CHECK_DIR)/clocks \
+	    --corners $(CLOCK_CORNERS) --modes $(CLOCK_MODES) \
+	    --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) --settings flow/settings.tcl 2>&1 | tee $@.part
+	mv $@.part $@
+
+# ------------------------------------------------------------------
+# Targets outside sign-off
+# ------------------------------------------------------------------
+
+check-targets: $(CHECK_DIR)/targets.txt
+
+$(CHECK_DIR)/targets.txt: $(CHECK_DIR)/layout.sha256 $(CHECK_FLOORPLAN_DEF) scripts/check_targets.py \
+                          scripts/check_floorplan.py flow/settings.tcl flow/pin_order.csv $(SRAM_RUN_LEF)
+	python3 scripts/check_targets.py --floorplan $(CHECK_FLOORPLAN_DEF) --layout $(CHECK_DEF) \
+	    --settings flow/settings.tcl --pins flow/pin_order.csv --lef $(LAYOUT_LEFS) 2>&1 | tee $@.part
+	mv $@.part $@
+
+own-checks: check-scan check-xcheck check-clocks check-targets
+
+# ------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ------------------------------------------------------------------
+
+# The placed netlist carries the scan flops, stitched chains and repair
+# buffers, so it is the last netlist of the flow that CI builds. It uses
+# the equivalence job of the synthesized netlist.
+EQ_PLACE_DIR := $(BUILD)/eq_place
+
+eq-place: $(EQ_PLACE_DIR)/eq.log
+
+$(EQ_PLACE_DIR)/inputs.sha256: FORCE $(PLACED_DEF) $(SRAM_RUN_LEF)
+	@python3 scripts/stamp.py $@ $(RTL_FILES) $(PLACED_DEF) $(LAYOUT_LEFS) $(SYNTH_DIR)/stages \
+	    $(EQ_JOB_TEMPLATE) tools/flow.mk scripts/drop_ports.py scripts/write_netlist.tcl \
+	    -- FFT_WIDTH=$(FFT_WIDTH) 'RTL_INC=$(RTL_INC)' 'SCAN_OUTPUTS=$(SCAN_OUTPUTS)'
+
+$(EQ_PLACE_DIR)/eq.log: EQ_DIR := $(EQ_PLACE_DIR)
+$(EQ_PLACE_DIR)/eq.log: $(EQ_PLACE_DIR)/inputs.sha256
+	rm -rf $(EQ_DIR)/in
+	mkdir -p $(EQ_DIR)/in
+	LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(PLACED_DEF) NETLIST=$(EQ_DIR)/placed.v \
+	    $(NETLIST_WRITE) > $(EQ_DIR)/netlist.log 2>&1
+	$(EQ_REFERENCE)
+	python3 scripts/drop_ports.py $(EQ_DIR)/placed.v $(EQ_DIR)/in/netlist.v $(SCAN_OUTPUTS)
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(EQ_JOB) > $(EQ_DIR)/job.yaml
+	($(EQUIVALENCE_CHECK)) 2>&1 | tee $@
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+# Coverage joins the sign-off checks at RTL freeze.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_DIR            := $(BUILD)/ci
+CI_STEPS          := ci-signoff place eq eq-place early check-floorplan
+
+# Steps and stages run in a new make of the same top-level makefile.
+SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+ci-signoff:
+	mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff 2>&1 | tee $(CI_DIR)/signoff.log
+
+# Every step runs, also after a failure, and the last line counts them.
+# The early check takes the placed DEF.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(SUBMAKE) $$step EARLY_LAYOUT=$(PLACED_DEF); then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------
+
+# Every stage to GDS, the whole sign-off run on the final layout, then the
+# own checks on the same layout. SIGNOFF OPEN leaves the block unsigned
+# without failing the target, because its misses are the pending rows.
+SIGNOFF_STAGES ?= all gds
+OWN_RESULTS    := scan_shift xcheck clocks targets
+
+signoff:
+	$(SUBMAKE) $(SIGNOFF_STAGES)
+	mkdir -p $(CHECK_DIR)
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(CHECK_DIR)/signoff.log || true
+	rm -f $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result).txt)
+	$(SUBMAKE) -k own-checks CHECK_DEF=$(FINAL_DEF) || true
+	@echo; \
+	failed=0; \
+	for result in $(OWN_RESULTS); do \
+	    if [ -f $(CHECK_DIR)/$$result.txt ]; then echo "own check $$result passed"; \
+	    else echo "own check $$result FAILED"; failed=1; fi; \
+	done; \
+	verdict=$$(tail -n 1 $(CHECK_DIR)/signoff.log); \
+	echo "$$verdict"; \
+	case "$$verdict" in \
+	    "SIGNOFF PASS"*) [ $$failed -eq 0 ] && echo "signed off" || echo "not signed off" ;; \
+	    "SIGNOFF OPEN"*) echo "not signed off, the pending rows remain" ;; \
+	    *) echo "not signed off"; failed=1 ;; \
+	esac; \
+	exit $$failed
