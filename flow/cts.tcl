@@ -8,14 +8,67 @@ source flow/summary.tcl
 set results $::env(RESULTS)
 
 # ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+
+# Sign-off times a constant output like any other net, so a tie or buffer
+# far from the pin breaks the slew limit there. Each constant output gets
+# a tie cell of its own beside its pin.
+set tie_master [[ord::get_db] findMaster $tie_cell]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 1} continue
+
+    # The tie drives the port itself or through one buffer.
+    set source $driver
+    if {[[[$driver getInst] getMaster] getName] ne $tie_cell} {
+        set source NULL
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set source [[$iterm getNet] getFirstOutput]
+            }
+        }
+        if {$source eq "NULL" || [[[$source getInst] getMaster] getName] ne $tie_cell} continue
+    }
+    set tie_pin [[$source getMTerm] getName]
+
+    # The old buffer and tie go once nothing else reads them.
+    $driver disconnect
+    if {$source ne $driver} {
+        set buffer [$driver getInst]
+        set tie_net [$source getNet]
+        odb::dbInst_destroy $buffer
+        if {[llength [$tie_net getITerms]] == 1} {
+            odb::dbInst_destroy [$source getInst]
+            odb::dbNet_destroy $tie_net
+        }
+    } else {
+        odb::dbInst_destroy [$source getInst]
+    }
+
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set tie [odb::dbInst_create $block $tie_master "tie_[$bterm getName]"]
+    $tie setLocation [expr {max([$box xMin], [$core xMin])}] [expr {max([$box yMin], [$core yMin])}]
+    $tie setPlacementStatus PLACED
+    [$tie findITerm $tie_pin] connect $net
+}
+
+# Every port that switches meets a buffer first.
+buffer_ports -inputs -outputs
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+
+# ------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------
 
-# The SRAM clock pins stay on clk_core and become leaves of the register
-# tree, balanced with the flops. Each capture gate in a wrapper is a sink
-# too, so the read data registers follow their macro.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
+# The SRAM clock pins stay on clk_core. The tree builder balances them as
+# leaves with the flops, so no separate macro tree runs ahead of the
+# registers. The clock report gives each pin against the register mean.
 clock_tree_synthesis \
     -root_buf  $cts_root_buffer \
     -buf_list  $cts_buffers \
@@ -39,8 +92,12 @@ estimate_parasitics -placement
 # flop to the next scan input get hold repair with the functional ones.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
+# Setup repair keeps the logic and pin order of synthesis, so the routed
+# netlist stays simple to prove against the synthesized one. Buffering for
+# setup can leave slew behind, which the second design repair mends.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_design
 repair_timing -hold  -hold_margin  $hold_margin
 
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

@@ -4,7 +4,7 @@
 
 include tools/layout.mk
 
-.PHONY: floorplan pdn place check-floorplan picture cts grt route final gds views
+.PHONY: floorplan pdn place check-floorplan picture cts grt route final gds views route-pictures
 
 # ------------------------------------------------------------------
 # Settings
@@ -29,7 +29,7 @@ FLOW_FILES := flow/settings.tcl flow/open.tcl flow/flow.mk tools/layout.mk
 LAYOUT_PERIOD  ?= 10.555
 REPORT_PERIODS := 11.627 11.111
 
-LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_RUN_LEF)
+LAYOUT_LEFS = $(TECH_LEF) $(CELL_RUN_LEF) $(SRAM_RUN_LEF)
 
 LAYOUT_ENV = DESIGN=$(DESIGN) \
              LEF_FILES='$(LAYOUT_LEFS)' \
@@ -40,7 +40,7 @@ LAYOUT_ENV = DESIGN=$(DESIGN) \
              RESULTS=$(@D)
 
 # ------------------------------------------------------------------
-# Run-time SRAM view
+# Run-time LEF views
 # ------------------------------------------------------------------
 
 # The SRAM's LEF gives its inputs no gate area, so the router would leave
@@ -52,13 +52,23 @@ $(SRAM_RUN_LEF): $(SRAM_LEF)
 	mkdir -p $(@D)
 	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
+# The kit's cell LEF gives the diode's pin a gate area besides its
+# diffusion, so the antenna checks of the layout read too low a ratio on
+# every net that a diode protects. The run-time copy keeps the diffusion
+# alone, as the flow platform's cell LEF does.
+CELL_RUN_LEF := $(LIB_DIR)/sky130_fd_sc_hd.lef
+
+$(CELL_RUN_LEF): $(CELL_LEF)
+	mkdir -p $(@D)
+	sed '/^MACRO sky130_fd_sc_hd__diode_2$$/,/^END sky130_fd_sc_hd__diode_2$$/{/ANTENNAGATEAREA/d}' $< > $@
+
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
-$(FLOORPLAN_DIR)/inputs.sha256: FORCE $(SYNTH_DIR)/synth.v $(SRAM_LIB) $(SRAM_RUN_LEF)
+$(FLOORPLAN_DIR)/inputs.sha256: FORCE $(SYNTH_DIR)/synth.v $(SRAM_LIB) $(SRAM_RUN_LEF) $(CELL_RUN_LEF)
 	@python3 scripts/stamp.py $@ $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/pin_order.csv $(FLOW_FILES) \
 	    $(SLOW_LIB) $(SRAM_LIB) $(LAYOUT_LEFS)
 
@@ -158,3 +168,128 @@ $(CTS_DIR)/inputs.sha256: FORCE $(PLACE_DIR)/placed.odb
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	$(CORNER_ENV) INPUT_DB=$(PLACE_DIR)/placed.odb $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+grt: $(GRT_DIR)/grt.odb
+
+$(GRT_DIR)/inputs.sha256: FORCE $(CTS_DIR)/cts.odb
+	@python3 scripts/stamp.py $@ $(CTS_DIR)/cts.odb $(FUNC_SDC) flow/global_route.tcl $(ROUTE_FILES) \
+	    $(FAST_LIB) -- LAYOUT_PERIOD=$(LAYOUT_PERIOD)
+
+$(GRT_DIR)/grt.odb: $(GRT_DIR)/inputs.sha256
+	$(CORNER_ENV) INPUT_DB=$(CTS_DIR)/cts.odb $(LAYOUT) flow/global_route.tcl 2>&1 | tee $(@D)/grt.log
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+route: $(ROUTE_DIR)/route.odb
+
+$(ROUTE_DIR)/inputs.sha256: FORCE $(GRT_DIR)/grt.odb
+	@python3 scripts/stamp.py $@ $(GRT_DIR)/grt.odb $(FUNC_SDC) flow/detailed_route.tcl \
+	    $(ROUTE_FILES) $(FAST_LIB) -- LAYOUT_PERIOD=$(LAYOUT_PERIOD)
+
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
+	$(CORNER_ENV) INPUT_DB=$(GRT_DIR)/grt.odb $(LAYOUT_ROUTE) flow/detailed_route.tcl 2>&1 | tee $(@D)/route.log
+
+# ------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------
+
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES_ENV  = RC_RULES_MAX=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+                RC_RULES_NOM=$(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre \
+                RC_RULES_MIN=$(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
+FINAL_REPORTS = $(foreach period,$(REPORT_PERIODS),$(FINAL_DIR)/timing_func_$(period).txt) $(FINAL_DIR)/timing_shift.txt
+
+final: $(FINAL_DIR)/final.odb $(FINAL_REPORTS)
+
+$(FINAL_DIR)/inputs.sha256: FORCE $(ROUTE_DIR)/route.odb
+	@python3 scripts/stamp.py $@ $(ROUTE_DIR)/route.odb $(FUNC_SDC) flow/finish.tcl $(FINISH_HOOK) \
+	    $(ROUTE_FILES) $(FAST_LIB) -- LAYOUT_PERIOD=$(LAYOUT_PERIOD)
+
+$(FINAL_DIR)/final.odb: $(FINAL_DIR)/inputs.sha256
+	$(CORNER_ENV) $(RC_RULES_ENV) INPUT_DB=$(ROUTE_DIR)/route.odb FINISH_HOOK=$(FINISH_HOOK) \
+	    $(LAYOUT) flow/finish.tcl 2>&1 | tee $(@D)/final.log
+
+# Extracted timing at the base and 90 MHz periods, and in shift mode
+$(FINAL_DIR)/timing_func_%.txt: $(FINAL_DIR)/final.odb flow/final_report.tcl $(FUNC_SDC)
+	$(CORNER_ENV) INPUT_DB=$< CLK_CORE_PERIOD=$* REPORT=$@ \
+	    $(LAYOUT) flow/final_report.tcl 2>&1 | tee $(@D)/timing_func_$*.log
+
+$(FINAL_DIR)/timing_shift.txt: $(FINAL_DIR)/final.odb flow/final_report.tcl $(SHIFT_SDC)
+	$(CORNER_ENV) INPUT_DB=$< SDC_FILE=$(SHIFT_SDC) REPORT=$@ \
+	    $(LAYOUT) flow/final_report.tcl 2>&1 | tee $(@D)/timing_shift.log
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# Cell layouts come from the kit, never from the flow's copy.
+KLAYOUT_TECH   := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CELL_GDS       := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS       := $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
+
+gds: $(FINAL_DIR)/final.gds
+
+$(FINAL_DIR)/gds_inputs.sha256: FORCE $(FINAL_DIR)/final.odb
+	@python3 scripts/stamp.py $@ $(FINAL_DIR)/final.def flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(SRAM_GDS) $(LAYOUT_LEFS)
+
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/gds_inputs.sha256
+	KLAYOUT_TECH=$(KLAYOUT_TECH) LEF_FILES='$(LAYOUT_LEFS)' CELL_GDS_FILES='$(CELL_GDS) $(SRAM_GDS)' \
+	    DEF_FILE=$(FINAL_DIR)/final.def GDS_FILE=$@.part DESIGN=$(DESIGN) \
+	    python3 flow/gds.py 2>&1 | tee $(@D)/gds.log
+	mv $@.part $@
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# Views describe the block at the base period. The netlist and the SPEF
+# of each corner come from the finish stage.
+BASE_PERIOD  := $(firstword $(REPORT_PERIODS))
+VIEW_CORNERS := slow typical fast
+
+view_libs_slow    = $(SLOW_LIB) $(SRAM_LIB)
+view_libs_typical = $(TYPICAL_LIB) $(SRAM_LIB)
+view_libs_fast    = $(FAST_LIB) $(SRAM_LIB)
+
+VIEW_ENV = DESIGN=$(DESIGN) INPUT_DB=$(FINAL_DIR)/final.odb RESULTS=$(FINAL_DIR) CLK_CORE_PERIOD=$(BASE_PERIOD)
+
+views: $(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN)_shift.sdc \
+       $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib)
+
+$(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN)_func.sdc &: $(FINAL_DIR)/final.odb flow/views.tcl $(FUNC_SDC)
+	$(VIEW_ENV) LIB_FILES='$(view_libs_slow)' SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(FINAL_DIR)/final_slow.spef MODE=func \
+	    $(LAYOUT) flow/views.tcl 2>&1 | tee $(FINAL_DIR)/views_func.log
+
+$(FINAL_DIR)/$(DESIGN)_shift.sdc: $(FINAL_DIR)/final.odb flow/views.tcl $(SHIFT_SDC)
+	$(VIEW_ENV) LIB_FILES='$(view_libs_slow)' SDC_FILE=$(SHIFT_SDC) SPEF_FILE=$(FINAL_DIR)/final_slow.spef MODE=shift \
+	    $(LAYOUT) flow/views.tcl 2>&1 | tee $(FINAL_DIR)/views_shift.log
+
+$(FINAL_DIR)/model.sdc: $(FUNC_SDC)
+	sed '/set_driving_cell/d' $< > $@
+
+$(FINAL_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/final.odb $(FINAL_DIR)/model.sdc flow/timing_model.tcl
+	$(VIEW_ENV) LIB_FILES='$(view_libs_$*)' SDC_FILE=$(FINAL_DIR)/model.sdc SPEF_FILE=$(FINAL_DIR)/final_$*.spef CORNER=$* \
+	    $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(FINAL_DIR)/model_$*.log
+
+# ------------------------------------------------------------------
+# Pictures of the routed layout
+# ------------------------------------------------------------------
+
+# The open tools cannot read the layout tool's database, so both pictures
+# are drawn from DEF.
+route-pictures: $(FINAL_DIR)/routed.png $(GRT_DIR)/congestion.png
+
+$(FINAL_DIR)/routed.png: $(FINAL_DIR)/final.odb flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(FINAL_DIR)/final.def IMAGE=$@ \
+	    openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS) flow/route_picture.tcl 2>&1 | tee $(@D)/routed_picture.log
+
+$(GRT_DIR)/congestion.png: $(GRT_DIR)/grt.odb flow/congestion_picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(GRT_DIR)/grt.def IMAGE=$@ \
+	    openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS) flow/congestion_picture.tcl 2>&1 | tee $(@D)/congestion_picture.log

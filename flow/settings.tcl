@@ -78,6 +78,9 @@ set scan_band           40.0
 # Clock tree and repair
 # ------------------------------------------------------------------
 
+# Tie cell of constant outputs
+set tie_cell            sky130_fd_sc_hd__conb_1
+
 set cts_root_buffer     sky130_fd_sc_hd__clkbuf_16
 set cts_buffers         {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew        0.300
@@ -86,3 +89,37 @@ set cts_max_skew        0.300
 # parasitics read short against the extracted ones.
 set setup_margin        0.000
 set hold_margin         0.150
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+# Capacity cut by layer. The signal layers run at about 11% use, but
+# larger cuts left overflow at the macro corners where channel logic meets
+# the gaps, so the layers keep nearly all their tracks.
+set grt_layer_adjustments {
+    met1 0.10
+    met2 0.20
+    met3 0.00
+    met4 0.05
+}
+
+# Antenna repair keeps 30% below each ratio limit.
+set antenna_diode         sky130_fd_sc_hd__diode_2
+set antenna_iterations    5
+set antenna_ratio_margin  30
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+set droute_end_iter       64
+
+# ------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------
+
+set fill_cells          {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Cells without logic, left out of the hand-off netlist
+set physical_only_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*}

@@ -2,12 +2,10 @@
 # summary.tcl  Timing and size summary of a layout stage
 # ------------------------------------------------------------------
 
-# Cells that only fill rows or tie wells
-set filler_patterns {*__fill_* *__decap_* *__tapvpwrvgnd_*}
-
-proc is_filler {master_name} {
-    global filler_patterns
-    foreach pattern $filler_patterns {
+# Cells without logic, named in the settings
+proc is_physical_only {master_name} {
+    global physical_only_cells
+    foreach pattern $physical_only_cells {
         if {[string match $pattern $master_name]} {
             return 1
         }
@@ -53,7 +51,7 @@ proc write_summary {file title {extra {}}} {
     set buffers    0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [is_filler [$master getName]]} continue
+        if {[$master isBlock] || [is_physical_only [$master getName]]} continue
         incr cells
         set cell_area [expr {$cell_area + [$master getArea] / double($dbu * $dbu)}]
         if {[string match *__clkbuf_* [$master getName]] || [string match *__buf_* [$master getName]]} {
@@ -64,21 +62,21 @@ proc write_summary {file title {extra {}}} {
     regexp {Design area ([0-9.]+) um\^2 ([0-9.]+)% utilization} $area_text -> design_area utilization
 
     set lines {}
-    lappend lines [list "setup WNS slow (ns)"  [format %.3f [worst_slack -max -corner slow]]]
-    lappend lines [list "setup TNS slow (ns)"  [format %.3f [total_negative_slack -max -corner slow]]]
-    lappend lines [list "setup WNS fast (ns)"  [format %.3f [worst_slack -max -corner fast]]]
-    lappend lines [list "hold WNS fast (ns)"   [format %.3f [worst_slack -min -corner fast]]]
-    lappend lines [list "hold TNS fast (ns)"   [format %.3f [total_negative_slack -min -corner fast]]]
-    lappend lines [list "hold WNS slow (ns)"   [format %.3f [worst_slack -min -corner slow]]]
-    lappend lines [list "hold TNS slow (ns)"   [format %.3f [total_negative_slack -min -corner slow]]]
-    lappend lines [list "slew violations"      [sta::max_slew_violation_count]]
-    lappend lines [list "capacitance violations" [sta::max_capacitance_violation_count]]
-    lappend lines [list "fanout violations"    [sta::max_fanout_violation_count]]
-    lappend lines [list "standard cells"       $cells]
-    lappend lines [list "buffers"              $buffers]
-    lappend lines [list "cell area (um2)"      [format %.1f $cell_area]]
-    lappend lines [list "design area (um2)"    $design_area]
-    lappend lines [list "utilization (%)"      $utilization]
+    lappend lines [list "setup WNS slow (ns)"      [format %.3f [worst_slack -max -corner slow]]]
+    lappend lines [list "setup TNS slow (ns)"      [format %.3f [total_negative_slack -max -corner slow]]]
+    lappend lines [list "setup WNS fast (ns)"      [format %.3f [worst_slack -max -corner fast]]]
+    lappend lines [list "hold WNS fast (ns)"       [format %.3f [worst_slack -min -corner fast]]]
+    lappend lines [list "hold TNS fast (ns)"       [format %.3f [total_negative_slack -min -corner fast]]]
+    lappend lines [list "hold WNS slow (ns)"       [format %.3f [worst_slack -min -corner slow]]]
+    lappend lines [list "hold TNS slow (ns)"       [format %.3f [total_negative_slack -min -corner slow]]]
+    lappend lines [list "slew violations"          [sta::max_slew_violation_count]]
+    lappend lines [list "capacitance violations"   [sta::max_capacitance_violation_count]]
+    lappend lines [list "fanout violations"        [sta::max_fanout_violation_count]]
+    lappend lines [list "standard cells"           $cells]
+    lappend lines [list "buffers"                  $buffers]
+    lappend lines [list "cell area (um2)"          [format %.1f $cell_area]]
+    lappend lines [list "design area (um2)"        $design_area]
+    lappend lines [list "utilization (%)"          $utilization]
     foreach item $extra {
         lappend lines $item
     }

@@ -57,8 +57,11 @@ output_pct = [0, 45]
 name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the SRAM view sets 0.04 ns on address and mask pins, which no sky130hd cell meets; they are held to the SDC's 0.5 ns, the view's own limit on its other inputs"
 
+# The layout reads a run-time copy of the SRAM LEF with a gate area on
+# every input pin, so that antenna repair protects the nets into it.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/orthite_hdr/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # ------------------------------------------------------------------

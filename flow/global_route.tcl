@@ -1,0 +1,68 @@
+# ------------------------------------------------------------------
+# global_route.tcl  Global route, antennas and repair on routes
+# ------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/corners.tcl
+source flow/summary.tcl
+
+set results $::env(RESULTS)
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+# Layer capacity
+foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+tee -file $results/overflow_first.txt \
+    [list global_route -congestion_report_file $results/congestion.rpt -verbose]
+
+estimate_parasitics -global_routing
+write_summary $results/grt_first.txt "Global route before repair, clk_core at $::clk_core_period ns"
+
+# ------------------------------------------------------------------
+# Timing repair on global routes
+# ------------------------------------------------------------------
+
+# Shift paths get hold repair with the functional ones, and setup repair
+# keeps the logic of synthesis, as after the tree.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_design
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+tee -file $results/overflow.txt \
+    [list global_route -end_incremental -verbose]
+
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Detailed routing starts only from a global route without overflow.
+regexp -line {^Total\s.*/\s*(\d+)\s*$} [exec cat $results/overflow.txt] -> overflow
+if {$overflow > 0} {
+    error "global route ends with $overflow tracks of overflow, see $results/congestion.rpt"
+}
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+check_antennas
+
+# ------------------------------------------------------------------
+# Reports and results
+# ------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+write_summary $results/grt.txt "Global route stage, clk_core at $::clk_core_period ns, global-route parasitics"
+
+write_db  $results/grt.odb
+write_def $results/grt.def
