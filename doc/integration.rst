@@ -51,18 +51,19 @@ stream.
 The port budgets that the block meets count from the mean clock arrival at
 its registers. They are given in the following table.
 
-====================  =============================  ============================
-Interface             Input delay allowed outside    Output delay allowed outside
-====================  =============================  ============================
-pix_, hdr_, sts_      40% of the clk_core period     45% of the clk_core period
-apb_p                 50% of the clk_apb period      50% of the clk_apb period
-====================  =============================  ============================
+=================================  ===========================  ============================
+Interface                          Input delay allowed outside  Output delay allowed outside
+=================================  ===========================  ============================
+``pix_``, ``hdr_`` and ``sts_``     40% of the clk_core period   45% of the clk_core period
+``apb_p``                          50% of the clk_apb period    50% of the clk_apb period
+=================================  ===========================  ============================
 
 4. Power
 ========
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, at 1.8 V. It is fed
-through its met5 straps at the west and east edges. The static drop inside
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V, which also
+feeds the SRAMs' ``vccd1`` and ``vssd1``. It is fed through its met5 straps
+at the west and east edges. The static drop inside
 the block is held to 3% per rail with 5 mW per SRAM, so the SoC grid's own
 drop must be budgeted on top of it.
 
@@ -80,7 +81,29 @@ A capture cycle must pulse exactly one of the two clocks. Paths between
 check against each other, so a capture with both clocks pulsing can capture
 a new value where the pattern expects the old one.
 
-6. Risks
+6. Views
+========
+
+``make views`` writes the hand-off views into ``build/orthite_hdr/final``.
+They are listed in the following table.
+
+==========================================  ================================================
+File                                        Content
+==========================================  ================================================
+``final.gds``                               Layout, with the kit's cells and SRAMs merged
+``orthite_hdr.lef``                         Abstract with pins and obstructions
+``orthite_hdr_{slow,typical,fast}.lib``     Timing models, one corner each
+``final.v``                                 Netlist with scan
+``final_{slow,typical,fast}.spef``          Parasitics from the kit's rule sets
+``orthite_hdr_{func,shift}.sdc``            Constraints of both modes
+==========================================  ================================================
+
+The ``clk_core`` insertion delay inside the block is about 5.8 ns at
+ss_100C_1v60 and 2.2 ns at ff_n40C_1v95 (run R02). The timing models carry
+it, so the SoC must allow for the input hold that it implies at the slow
+corner, about 4.2 ns, or balance its own clock to the block's.
+
+7. Risks
 ========
 
 The SRAM macro has a typical view only. Its read data appear after the

@@ -226,9 +226,8 @@ transition limit.
 6. Floorplan
 ============
 
-The floorplan chapter of the implementation notes derives the outline,
-the macro rows and the grid from the first synthesis. The plan that it
-follows is given here.
+The outline, the macro rows and the grid are derived from the synthesized
+netlist by ``flow/floorplan.tcl`` and ``flow/pdn.tcl``.
 
 The macros stand in three rows placed from the data flow, in orientations
 N, FN, S and FS only, never turned by 90 degrees.
@@ -259,6 +258,23 @@ over the whole core, joined to each SRAM's met4 ring, and is fed through
 its met5 straps at the west and east edges. Static drop is at most 3% per
 rail with 5 mW per SRAM.
 
+The outline derived from the netlist of run R01 is given in the following
+table. The standard cells with scan flops take 380,116 um2 and the ten
+macros 2,845,385 um2, so 46% gives a core of 7.012 mm2.
+
+==========================  ==========================
+Figure                      Value
+==========================  ==========================
+Core                        3351.100 x 2094.400 um
+Die                         3411.820 x 2132.480 um
+Die margins, west and east  30.360 um
+Die margins, south, north   19.040 um
+Core and die aspect         1.600
+Utilization, floorplan      45.96%
+Gaps between row macros     about 206 um
+Macro halo                  10 um
+==========================  ==========================
+
 ``clk_core`` enters on the west edge and is buffered to a trunk along
 channels 1 and 2, with a clock gate for each unit. The SRAM clock pins hang
 on the register tree. ``clk_apb`` drives a small tree near the registers.
@@ -273,3 +289,32 @@ no chain ends on the first stage of a synchronizer. Clock gates are
 ``scan_mode`` bypasses the reset synchronizers and holds the SRAMs' chip
 selects inactive during shift. Each capture cycle pulses exactly one of the
 two clocks.
+
+8. Size
+=======
+
+The plan estimated 38,000 cells at FFT_WIDTH 16. The first synthesis at
+the widest legal FFT_WIDTH of 16 gives 32,909 cells, so FFT_WIDTH stays at
+16 and the planned size is corrected to 33,000 cells. FFT_WIDTH 14 gives
+30,296. The count by unit is given in the following table (``make synth``,
+``build/orthite_hdr/synth/cells_by_unit.txt``).
+
+=====================  ========  =========
+Unit                   Cells     Registers
+=====================  ========  =========
+orthite_cross_power    10,640    1,337
+orthite_fft            8,058     1,740
+orthite_warp_blend     4,165     1,039
+orthite_row_reader     4,016     620
+orthite_peak           2,071     385
+orthite_transpose      1,271     493
+orthite_regs           875       338
+orthite_input          750       300
+orthite_output         313       107
+SRAM wrappers (10)     615       436
+Clock gates, top       135       5
+Total                  32,909    6,800
+=====================  ========  =========
+
+Layout adds taps, port buffers, the clock tree and timing repair, which
+bring the routed block of run R02 to 47,261 cells.

@@ -80,8 +80,8 @@ reason = "scan flops and chains are added in layout, after synthesis"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.event_ack", "u_regs.event_req_core", "u_regs.settings_ack_core", "u_regs.settings_req"]
-reason = "request and acknowledge levels of the settings and event handshakes"
+from   = ["u_regs.event_ack", "u_regs.event_req_core", "u_regs.settings_ack_core", "u_regs.settings_req", "core_busy"]
+reason = "request and acknowledge levels of the settings and event handshakes, and the registered busy flag"
 
 [[crossing]]
 scheme = "qualified"
@@ -119,3 +119,8 @@ reason = "scan_mode bypasses the reset synchronizers, so the pins drive the doma
 what   = "unread_input"
 names  = ["apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register field lies in these bits"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_pready"]
+reason = "the register file answers every access in its first cycle, so the ready output is tied to 1"

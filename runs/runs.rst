@@ -1,0 +1,48 @@
+.. ==========================================================================
+.. runs.rst  Table of the layout and sign-off runs
+.. ==========================================================================
+
+================
+Orthite-HDR runs
+================
+
+Every run that decided something is listed in the following table with
+its own record. Slack is at ss_100C_1v60 against the period named, hold at
+ff_n40C_1v95. Placement and global-route figures use estimated
+parasitics, later stages extracted ones. Area is the standard-cell area
+without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 12 10 8 9 9 8 10 10
+
+   * - Run
+     - Stage reached
+     - Period
+     - WNS ns
+     - TNS ns
+     - Hold ns
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - R01
+     - placement, scan
+     - 11.627 / 11.111
+     - +1.138 / +0.622
+     - 0
+     - +0.314 (ideal)
+     - 0
+     - ..
+     - 380,116
+     - ``r01_trial_placement.rst``
+   * - R02
+     - routed, GDS
+     - 11.627 / 11.111
+     - +1.187 / +0.878
+     - 0
+     - +0.142
+     - 0
+     - 0
+     - 491,599
+     - ``r02_first_route.rst``
