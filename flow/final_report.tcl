@@ -56,6 +56,19 @@ foreach {check corner} {max slow min fast} {
 }
 
 # ------------------------------------------------------------------
+# SRAM address paths
+# ------------------------------------------------------------------
+
+# The read address of port 1 reaches the macro's east and south edges
+# through a gap, so its worst path is kept in the report.
+foreach {port pins} {"port 0" {u_*.u_macro/addr0*} "port 1" {u_*.u_macro/addr1*}} {
+    with_output_to_variable text {
+        report_checks -path_delay max -corner slow -to [get_pins $pins] -format full_clock -digits 3
+    }
+    puts $out "\nWorst SRAM $port address path at the slow corner\n$text"
+}
+
+# ------------------------------------------------------------------
 # Worst paths
 # ------------------------------------------------------------------
 

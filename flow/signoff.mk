@@ -4,7 +4,7 @@
 
 include tools/checks.mk
 
-.PHONY: ci ci-signoff eq-place signoff own-checks check-scan check-xcheck check-clocks check-targets
+.PHONY: ci ci-signoff model-test eq-place signoff own-checks check-scan check-xcheck check-clocks check-targets
 
 # ------------------------------------------------------------------
 # Layout under check
@@ -139,10 +139,13 @@ $(EQ_PLACE_DIR)/eq.log: $(EQ_PLACE_DIR)/inputs.sha256
 # Coverage joins the sign-off checks at RTL freeze.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 CI_DIR            := $(BUILD)/ci
-CI_STEPS          := ci-signoff place eq eq-place early check-floorplan
+CI_STEPS          := model-test ci-signoff place eq eq-place early check-floorplan
 
 # Steps and stages run in a new make of the same top-level makefile.
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+model-test:
+	python3 -m pytest -q model/tests
 
 ci-signoff:
 	mkdir -p $(CI_DIR)
