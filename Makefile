@@ -50,10 +50,13 @@ CLOCK_GATE   := sky130_fd_sc_hd__sdlclkp_1
 # Synthesis never picks probes, power-domain cells or delay cells, nor the
 # latches and clock gates that only the wrappers instantiate. Scan and
 # enable flops are left to the scan swap, which starts from plain flops.
+# and2_0 is left out because its implant lies 0.16 um from the cell edge,
+# which breaks npc.2 beside several neighbours (sign-off run S1).
 DONT_USE := *__probe_* *__lpflow_* *__macro_sparecell \
             *__dlygate* *__dlymetal* *__clkdlybuf* \
             *__dlx* *__dlr* *__dlclkp* \
-            *__sdf* *__sedf* *__edf* *__dfbb*
+            *__sdf* *__sedf* *__edf* *__dfbb* \
+            *__and2_0
 
 # ------------------------------------------------------------------
 # Build folders

@@ -69,10 +69,17 @@ detailed_placement
 # The SRAM clock pins stay on clk_core. The tree builder balances them as
 # leaves with the flops, so no separate macro tree runs ahead of the
 # registers. The clock report gives each pin against the register mean.
+#
+# Each SRAM capture gate clocks 24 to 32 read-data flops strung along a
+# macro edge, and left whole it gets a small tree of its own that the rest
+# of clk_core is balanced against. Gates may be copied, so that each copy
+# drives a group of flops beside it. The copies share the enable and test
+# inputs, so every register keeps the same gated clock function.
 clock_tree_synthesis \
     -root_buf  $cts_root_buffer \
     -buf_list  $cts_buffers \
-    -max_skew  $cts_max_skew
+    -max_skew  $cts_max_skew \
+    -clone_clock_gates
 
 # ------------------------------------------------------------------
 # Propagated clocks

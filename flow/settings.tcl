@@ -64,7 +64,8 @@ set supply_volts        1.60
 # Placement
 # ------------------------------------------------------------------
 
-set dont_use_cells      {*__probe_* *__lpflow_* *__macro_sparecell *__dlx* *__dlr* *__dlclkp*}
+# and2_0 breaks npc.2 beside several neighbours, so repair never picks it
+set dont_use_cells      {*__probe_* *__lpflow_* *__macro_sparecell *__dlx* *__dlr* *__dlclkp* *__and2_0}
 
 set signal_layers       met1-met4
 set clock_layers        met3-met4

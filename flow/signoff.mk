@@ -136,8 +136,8 @@ $(EQ_PLACE_DIR)/eq.log: $(EQ_PLACE_DIR)/inputs.sha256
 # Continuous integration
 # ------------------------------------------------------------------
 
-# Coverage joins the sign-off checks at RTL freeze.
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+# Coverage runs from the RTL freeze on.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DIR            := $(BUILD)/ci
 CI_STEPS          := model-test ci-signoff place eq eq-place early check-floorplan
 
@@ -173,12 +173,13 @@ ci:
 # own checks on the same layout. SIGNOFF OPEN leaves the block unsigned
 # without failing the target, because its misses are the pending rows.
 SIGNOFF_STAGES ?= all gds
+SIGNOFF_FLAGS  ?=
 OWN_RESULTS    := scan_shift xcheck clocks targets
 
 signoff:
 	$(SUBMAKE) $(SIGNOFF_STAGES)
 	mkdir -p $(CHECK_DIR)
-	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(CHECK_DIR)/signoff.log || true
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || true
 	rm -f $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result).txt)
 	$(SUBMAKE) -k own-checks CHECK_DEF=$(FINAL_DEF) || true
 	@echo; \
