@@ -318,3 +318,15 @@ Total                  32,909    6,800
 
 Layout adds taps, port buffers, the clock tree and timing repair, which
 bring the routed block of run R02 to 47,261 cells.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit ``bf84edc``, the last commit that changed
+``rtl/``. The freeze rests on three results. The ten testbench runs cover
+99.30% of lines and 99.07% of branches. Placed timing at ss_100C_1v60 with
+scan flops, clock gates, OCV and uncertainty meets 11.111 ns with +0.714 ns
+of slack, above the 0.556 ns that the 90 MHz revision needs. The first
+whole sign-off (run R03) found no fault in the RTL. From the freeze on,
+every RTL change needs a reason from a report, a review or a failing test,
+and is recorded with it.
