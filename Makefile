@@ -81,6 +81,7 @@ include tools/flow.mk
 # Layout stages
 -include flow/flow.mk
 -include flow/signoff.mk
+-include flow/eco.mk
 
 .PHONY: all lint synth eq early clean FORCE
 

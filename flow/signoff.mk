@@ -169,10 +169,11 @@ ci:
 # Full sign-off
 # ------------------------------------------------------------------
 
-# Every stage to GDS, the whole sign-off run on the final layout, then the
-# own checks on the same layout. SIGNOFF OPEN leaves the block unsigned
-# without failing the target, because its misses are the pending rows.
-SIGNOFF_STAGES ?= all gds
+# Every stage to GDS with the ECO round, the whole sign-off run on the base
+# and on the 90 MHz revision, then the own checks on the base layout.
+# SIGNOFF OPEN leaves the block unsigned without failing the target,
+# because its misses are the pending rows.
+SIGNOFF_STAGES ?= all gds eco eco-gds eco-eq
 SIGNOFF_FLAGS  ?=
 OWN_RESULTS    := scan_shift xcheck clocks targets
 
@@ -180,6 +181,7 @@ signoff:
 	$(SUBMAKE) $(SIGNOFF_STAGES)
 	mkdir -p $(CHECK_DIR)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || true
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff 2>&1 | tee $(CHECK_DIR)/signoff_eco.log || true
 	rm -f $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result).txt)
 	$(SUBMAKE) -k own-checks CHECK_DEF=$(FINAL_DEF) || true
 	@echo; \
@@ -188,11 +190,13 @@ signoff:
 	    if [ -f $(CHECK_DIR)/$$result.txt ]; then echo "own check $$result passed"; \
 	    else echo "own check $$result FAILED"; failed=1; fi; \
 	done; \
-	verdict=$$(tail -n 1 $(CHECK_DIR)/signoff.log); \
-	echo "$$verdict"; \
-	case "$$verdict" in \
-	    "SIGNOFF PASS"*) [ $$failed -eq 0 ] && echo "signed off" || echo "not signed off" ;; \
-	    "SIGNOFF OPEN"*) echo "not signed off, the pending rows remain" ;; \
-	    *) echo "not signed off"; failed=1 ;; \
-	esac; \
+	for log in signoff signoff_eco; do \
+	    verdict=$$(tail -n 1 $(CHECK_DIR)/$$log.log); \
+	    echo "$$log: $$verdict"; \
+	    case "$$verdict" in \
+	        "SIGNOFF PASS"*) ;; \
+	        "SIGNOFF OPEN"*) echo "$$log: not signed off, the pending rows remain" ;; \
+	        *) echo "$$log: not signed off"; failed=1 ;; \
+	    esac; \
+	done; \
 	exit $$failed
