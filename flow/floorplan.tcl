@@ -80,6 +80,13 @@ set core_target [expr {($cell_area + $macro_area) / ($utilization_pct / 100.0)}]
 set core_rows   [expr {round(sqrt($core_target / $core_aspect) * $dbu / $row_height)}]
 set core_sites  [expr {round($core_aspect * $core_rows * $row_height / double($site_width))}]
 
+# The outline was frozen with the RTL. The derivation above is still
+# reported, so that a netlist which no longer fits it shows.
+set derived_rows  $core_rows
+set derived_sites $core_sites
+set core_rows     $frozen_core_rows
+set core_sites    $frozen_core_sites
+
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set margin_x    [expr {$margin_sites * $site_width}]
@@ -285,6 +292,8 @@ puts $report [format "%-28s %12.1f" "core area um2" [expr {$core_width * $core_h
 puts $report [format "%-28s %12.3f x %.3f" "die um" [expr {$die_width * $um}] [expr {$die_height * $um}]]
 puts $report [format "%-28s %12.1f" "die area um2" [expr {$die_width * $die_height * $um * $um}]]
 puts $report [format "%-28s %12.3f x %.3f" "margins um (x, y)" [expr {$margin_x * $um}] [expr {$margin_y * $um}]]
+puts $report [format "%-28s %12.3f x %.3f" "derived core um" \
+    [expr {$derived_sites * $site_width * $um}] [expr {$derived_rows * $row_height * $um}]]
 puts $report [format "%-28s %12.5f" "core aspect" [expr {double($core_width) / $core_height}]]
 puts $report [format "%-28s %12.5f" "die aspect" [expr {double($die_width) / $die_height}]]
 puts $report [format "%-28s %12.2f" "utilization pct" \

@@ -12,6 +12,11 @@ set site_name           unithd
 set utilization_pct     46
 set core_aspect         1.6
 
+# Outline frozen with the RTL at commit bf84edc: 7,285 sites by 770 rows,
+# a core of 3351.100 x 2094.400 um and a die of 3411.820 x 2132.480 um.
+set frozen_core_sites   7285
+set frozen_core_rows    770
+
 # West and east die margins are 1.6 times the south and north ones, so
 # the die keeps the core's aspect. Both are whole sites and rows.
 set margin_rows         7

@@ -46,3 +46,33 @@ without fill and taps.
      - 0
      - 491,599
      - ``r02_first_route.rst``
+   * - R03
+     - whole sign-off
+     - 11.627
+     - +1.233
+     - 0
+     - +0.137
+     - 0
+     - 8
+     - 491,599
+     - ``r03_signoff_s1.rst``
+   * - R04
+     - ECO round 1
+     - 11.111
+     - +1.024
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 498,502
+     - ``r04_eco_round1.rst``
+   * - R05
+     - whole sign-off, PASS
+     - 11.627
+     - +1.479
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 498,502
+     - ``r05_signoff_s2.rst``
