@@ -82,6 +82,85 @@ clock_tree_synthesis \
     -clone_clock_gates
 
 # ------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------
+
+# Mean slow arrival at the register clock pins of clk_core
+proc register_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        set inst [$pin instance]
+        if {[get_property $inst is_macro]} continue
+        if {[string match *__sdlclkp_* [get_property [get_property $inst liberty_cell] name]]} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+proc pin_offset {name} {
+    estimate_parasitics -placement
+    expr {[get_property [get_pins $name] arrival_max_rise] - [register_mean]}
+}
+
+# The SRAM clock pins lie up to 1.3 mm from the nearest register, so
+# each one hangs alone on a long branch. The tree builder balances
+# these branches with the plain estimates, which leaves the far pins
+# 0.15 to 0.35 ns off the registers once extracted.
+set_extraction_rules_file $cts_rc_rules
+
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach port {clk0 clk1} {
+        lappend sram_pins "[$inst getName]/$port"
+    }
+}
+
+set delay_count 0
+foreach name $sram_pins {
+    set offset [pin_offset $name]
+    set iterm  [$block findITerm $name]
+    set net    [$iterm getNet]
+    set leaf   [[$net getFirstOutput] getInst]
+    puts [format "SRAM clock pin %-34s %+.3f ns, leaf %s" $name $offset [$leaf getName]]
+
+    if {$offset > $sram_clock_limit && [llength [$net getITerms]] == 2 \
+            && [string match *__clkbuf_* [[$leaf getMaster] getName]]} {
+        set input [[$leaf findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $input
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+        puts [format "    leaf buffer removed, %+.3f ns" [pin_offset $name]]
+    } elseif {$offset < -$sram_clock_limit} {
+        lassign [$leaf getLocation] x y
+        set buffer [insert_buffer -buffer_cell [lindex $sram_delay_cells 0] -load_pins [get_pins $name] \
+                        -buffer_name sram_clock_delay_$delay_count -net_name sram_clock_delay_net_$delay_count \
+                        -location [list [expr {$x * $um}] [expr {$y * $um}]]]
+        incr delay_count
+
+        set best_cell [lindex $sram_delay_cells 0]
+        set best_offset 1e9
+        foreach cell $sram_delay_cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            set trial [pin_offset $name]
+            if {abs($trial) < abs($best_offset)} {
+                set best_cell   $cell
+                set best_offset $trial
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best_cell]
+        puts [format "    delay buffer %s, %+.3f ns" $best_cell $best_offset]
+    }
+}
+
+# Timing repair goes back to the plain estimates of the other stages.
+set_estimate_model openroad
+source $::env(RC_FILE)
+
+# ------------------------------------------------------------------
 # Propagated clocks
 # ------------------------------------------------------------------
 

@@ -164,10 +164,10 @@ cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sha256: FORCE $(PLACE_DIR)/placed.odb
 	@python3 scripts/stamp.py $@ $(PLACE_DIR)/placed.odb $(FUNC_SDC) flow/cts.tcl $(ROUTE_FILES) \
-	    $(FAST_LIB) -- LAYOUT_PERIOD=$(LAYOUT_PERIOD)
+	    $(FAST_LIB) $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre -- LAYOUT_PERIOD=$(LAYOUT_PERIOD)
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
-	$(CORNER_ENV) INPUT_DB=$(PLACE_DIR)/placed.odb $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+	$(CORNER_ENV) $(RC_RULES_ENV) INPUT_DB=$(PLACE_DIR)/placed.odb $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
 
 # ------------------------------------------------------------------
 # Global route

@@ -91,6 +91,15 @@ set cts_root_buffer     sky130_fd_sc_hd__clkbuf_16
 set cts_buffers         {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew        0.300
 
+# SRAM clock pins are judged against the register mean with estimates
+# from the slow extraction rules, because the plain estimates read long
+# clock wires up to 0.15 ns slow. A pin outside the limit loses its own
+# leaf buffer (late) or gets a delay buffer of the best size (early).
+set cts_rc_rules        [expr {[info exists ::env(RC_RULES_MAX)] ? $::env(RC_RULES_MAX) : ""}]
+set sram_clock_limit    0.080
+set sram_delay_cells    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+                         sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+
 # Hold is repaired with margin at the fast corner, because placement
 # parasitics read short against the extracted ones.
 set setup_margin        0.000

@@ -33,6 +33,11 @@ layers = ["met5", "via4"]
 figure = "period_ns"
 max    = 11.111
 
+# The workload that gives the activity for power runs at the revision's
+# period.
+[power]
+workload = "test=workload +period_ns=11.111"
+
 # ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
