@@ -45,7 +45,7 @@ and HDR outputs toward the east. The DMA must send each window in raster
 order with ``pix_first`` and ``pix_last`` set as the interface
 specification describes, and should not offer a window before the previous
 one has been accepted. The block paces its own admission, so ``pix_ready``
-may stay 0 for up to about 2,900 cycles between windows of a sustained
+may stay 0 for about 2,700 cycles between windows of a sustained
 stream.
 
 The port budgets that the block meets count from the mean clock arrival at
@@ -98,10 +98,10 @@ File                                        Content
 ``orthite_hdr_{func,shift}.sdc``            Constraints of both modes
 ==========================================  ================================================
 
-The ``clk_core`` insertion delay inside the block is about 5.8 ns at
-ss_100C_1v60 and 2.2 ns at ff_n40C_1v95 (run R02). The timing models carry
+The ``clk_core`` insertion delay inside the block is about 4.5 ns at
+ss_100C_1v60 and 1.6 ns at ff_n40C_1v95 (run R06). The timing models carry
 it, so the SoC must allow for the input hold that it implies at the slow
-corner, about 4.2 ns, or balance its own clock to the block's.
+corner, or balance its own clock to the block's.
 
 7. Risks
 ========

@@ -76,3 +76,13 @@ without fill and taps.
      - 0
      - 498,502
      - ``r05_signoff_s2.rst``
+   * - R06
+     - both revisions signed off (base PASS)
+     - 11.627 / 11.111
+     - +1.089 / +0.779
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 494,612
+     - ``r06_signoff_s3.rst``
