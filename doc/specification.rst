@@ -181,7 +181,9 @@ clk_apb    20 ns, asynchronous             0.600 ns      40 ns        1.200 ns  
 
 Timing is signed off at ss_100C_1v60 with maximum RC, with hold also at
 ff_n40C_1v95 with minimum RC, and 5% OCV on cells and nets. The SRAMs have a
-typical view only and take a 10% derate.
+typical view only and take a 10% derate. The block is one flat level with
+no hardened partition, so sign-off times every path in one netlist and no
+separate flat timing across a hierarchy is run.
 
 The port budgets count from the mean clock arrival at the registers. Inputs
 of the pixel, HDR and status interfaces get 40% of the ``clk_core`` period
