@@ -95,3 +95,12 @@ max    = 4352
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 3500
+
+# ------------------------------------------------------------------
+# Outline at 46% starting utilization, frozen with the RTL
+# ------------------------------------------------------------------
+
+# Die of 3411.820 x 2132.480 um around a core of 3351.100 x 2094.400 um
+[[goal]]
+figure = "die_area_um2"
+max    = 7275700
