@@ -15,10 +15,12 @@ DESIGN    := orthite_hdr
 FFT_WIDTH ?= 16
 THREADS   ?= 4
 
-# Synthesis aims at the 90 MHz period less the 0.556 ns freeze margin,
-# because the 90 MHz revision may only size and buffer the frozen netlist.
-# This costs about 1% of cell area against a build at 11.627 ns.
-SYNTH_PERIOD ?= 10.555
+# Synthesis times clk_core at the base's own 86 MHz period. The RTL
+# freeze gate was a trial at 10.555 ns, the 90 MHz period less the 0.556 ns
+# freeze margin (specification section 9, run R01); it is made again with
+#   make place SYNTH_PERIOD=10.555 LAYOUT_PERIOD=10.555 BUILD=build/freeze_gate
+# and is never the base's default.
+SYNTH_PERIOD ?= 11.627
 
 RTL_FILES    ?= $(shell python3 scripts/rtl_files.py files)
 RTL_INC      ?= $(shell python3 scripts/rtl_files.py inc)
@@ -62,7 +64,7 @@ DONT_USE := *__probe_* *__lpflow_* *__macro_sparecell \
 # Build folders
 # ------------------------------------------------------------------
 
-BUILD     := build/$(DESIGN)
+BUILD     ?= build/$(DESIGN)
 LIB_DIR   := $(BUILD)/lib
 LINT_DIR  := $(BUILD)/lint
 SYNTH_DIR := $(BUILD)/synth

@@ -75,6 +75,25 @@ detailed_placement
 # of clk_core is balanced against. Gates may be copied, so that each copy
 # drives a group of flops beside it. The copies share the enable and test
 # inputs, so every register keeps the same gated clock function.
+#
+# A clock gate drives a small tree of its own under the leaf level, so a
+# weak gate makes its registers the latest of the clock. With the sizes of
+# synthesis (run R07, trial A) the capture groups of two SRAMs arrived
+# 0.194 ns after the register mean at ss, behind gates of drive 1, and the
+# spread was 0.326 ns. Every clock gate takes the strongest size before
+# the tree is built (trial G: spread 0.288 ns).
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set resized_gates 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match *__sdlclkp_* $name] && $name ne $clock_gate_cell} {
+        $inst swapMaster $gate_master
+        incr resized_gates
+    }
+}
+puts "clock gates resized to $clock_gate_cell: $resized_gates"
+detailed_placement
+
 clock_tree_synthesis \
     -root_buf  $cts_root_buffer \
     -buf_list  $cts_buffers \

@@ -24,9 +24,10 @@ FLOW_HOME  ?= /opt/orfs/flow
 RC_FILE    := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 FLOW_FILES := flow/settings.tcl flow/open.tcl flow/flow.mk tools/layout.mk
 
-# Placement works against the 90 MHz period less the freeze margin, as
-# synthesis does. The reports give the base and the 90 MHz periods.
-LAYOUT_PERIOD  ?= 10.555
+# Every stage of the base times clk_core at its own period, as synthesis
+# does; repair keeps the setup margin of flow/settings.tcl on top. The
+# reports give the base and the 90 MHz periods.
+LAYOUT_PERIOD  ?= $(SYNTH_PERIOD)
 REPORT_PERIODS := 11.627 11.111
 
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_RUN_LEF) $(SRAM_RUN_LEF)
@@ -177,10 +178,10 @@ grt: $(GRT_DIR)/grt.odb
 
 $(GRT_DIR)/inputs.sha256: FORCE $(CTS_DIR)/cts.odb
 	@python3 scripts/stamp.py $@ $(CTS_DIR)/cts.odb $(FUNC_SDC) flow/global_route.tcl $(ROUTE_FILES) \
-	    $(FAST_LIB) -- LAYOUT_PERIOD=$(LAYOUT_PERIOD)
+	    $(FAST_LIB) $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre -- LAYOUT_PERIOD=$(LAYOUT_PERIOD)
 
 $(GRT_DIR)/grt.odb: $(GRT_DIR)/inputs.sha256
-	$(CORNER_ENV) INPUT_DB=$(CTS_DIR)/cts.odb $(LAYOUT) flow/global_route.tcl 2>&1 | tee $(@D)/grt.log
+	$(CORNER_ENV) $(RC_RULES_ENV) INPUT_DB=$(CTS_DIR)/cts.odb $(LAYOUT) flow/global_route.tcl 2>&1 | tee $(@D)/grt.log
 
 # ------------------------------------------------------------------
 # Detailed route

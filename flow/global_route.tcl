@@ -32,7 +32,13 @@ write_summary $results/grt_first.txt "Global route before repair, clk_core at $:
 # keeps the logic of synthesis, as after the tree.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
+# Repair on global routes prices wires by the slow extraction rules, so
+# that its slack foretells extraction's. The rules serve hold at the fast
+# corner too; their wires are slower than the fast extraction's, which
+# the hold margin covers.
 global_route -start_incremental
+set_extraction_rules_file $cts_rc_rules
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_design

@@ -91,6 +91,9 @@ set cts_root_buffer     sky130_fd_sc_hd__clkbuf_16
 set cts_buffers         {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew        0.300
 
+# Size of every clock gate, taken before the tree is built
+set clock_gate_cell     sky130_fd_sc_hd__sdlclkp_4
+
 # SRAM clock pins are judged against the register mean with estimates
 # from the slow extraction rules, because the plain estimates read long
 # clock wires up to 0.15 ns slow. A pin outside the limit loses its own
@@ -100,9 +103,14 @@ set sram_clock_limit    0.080
 set sram_delay_cells    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
                          sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 
+# Setup repair keeps 0.100 ns beyond the SDC's uncertainty and derates,
+# the most that the base may keep, because global-route parasitics read
+# this die's long nets short against extraction: in R06 the worst setup
+# slack was +0.250 ns at global route and +0.115 ns extracted, both at
+# 10.555 ns, and sign-off read another 0.098 ns less.
 # Hold is repaired with margin at the fast corner, because placement
 # parasitics read short against the extracted ones.
-set setup_margin        0.000
+set setup_margin        0.100
 set hold_margin         0.150
 
 # ------------------------------------------------------------------
