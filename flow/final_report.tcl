@@ -69,6 +69,43 @@ foreach {port pins} {"port 0" {u_*.u_macro/addr0*} "port 1" {u_*.u_macro/addr1*}
 }
 
 # ------------------------------------------------------------------
+# SRAM read paths
+# ------------------------------------------------------------------
+
+# Read data leaves the macro on the falling clock edge and is captured on
+# the next rising one, half a cycle later. The macro's view is typical
+# only, so this slack is an estimate at the slow corner.
+set paths [find_timing_paths -path_delay max -corner slow -from [get_pins u_*.u_macro/dout*] -sort_by_slack]
+if {![llength $paths]} {
+    error "no SRAM read path found"
+}
+set path [lindex $paths 0]
+puts $out [format "\nWorst SRAM read path at the slow corner (typical SRAM view, an estimate)\nslack %.3f ns  %s -> %s" \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+
+# ------------------------------------------------------------------
+# Five worst setup paths
+# ------------------------------------------------------------------
+
+puts $out "\nFive worst setup paths at the slow corner\n"
+puts $out [format "%8s  %-20s %-20s %s" "slack ns" "start unit" "end unit" "start -> end"]
+set paths {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1] {
+    lappend paths [list [get_property $path slack] $path]
+}
+foreach entry [lrange [lsort -real -index 0 $paths] 0 4] {
+    set path [lindex $entry 1]
+    set from [get_full_name [get_property $path startpoint]]
+    set to   [get_full_name [get_property $path endpoint]]
+    set units {}
+    foreach name [list $from $to] {
+        set unit [lindex [split $name ./] 0]
+        lappend units [expr {[string match u_* $unit] ? $unit : "ports"}]
+    }
+    puts $out [format "%8.3f  %-20s %-20s %s -> %s" [get_property $path slack] {*}$units $from $to]
+}
+
+# ------------------------------------------------------------------
 # Worst paths
 # ------------------------------------------------------------------
 
