@@ -4,7 +4,7 @@
 
 include tools/eco.mk
 
-.PHONY: eco eco-gds eco-eq eco-signoff eco-signoff-base eco-report
+.PHONY: eco eco-gds eco-eq eco-signoff eco-signoff-base eco-report eco-check-grid check-grid-selftest
 
 # ------------------------------------------------------------------
 # Settings
@@ -14,34 +14,60 @@ ECO_DIR    := $(BUILD)/eco
 ECO_PERIOD := 11.111
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 
-# The round times the base with its own extracted parasitics. Sign-off's
-# parasitics/CORNER.spef can be given instead.
-ECO_SPEF_SLOW ?= $(FINAL_DIR)/final_slow.spef
-ECO_SPEF_FAST ?= $(FINAL_DIR)/final_fast.spef
-
 # Share of the base's instances that all rounds together may touch
 ECO_TOUCH_LIMIT_PCT := 5
 
 # ------------------------------------------------------------------
-# Round
+# Rounds
 # ------------------------------------------------------------------
 
-eco: $(ECO_DIR)/eco.odb $(ECO_DIR)/touched.txt
+# Each round starts from the layout and extraction of the one before it,
+# round 1 from the routed base, and keeps its results in a folder of its
+# own. A round runs flow/eco.tcl unless ECO_SCRIPT_<round> names another.
+# The last round is the revision: its DEF, netlist and parasitics are
+# copied to the ECO folder, where the GDS, the equivalence check and the
+# sign-off read them.
+ECO_ROUNDS ?= 1
 
-$(ECO_DIR)/inputs.sha256: FORCE $(FINAL_DIR)/final.odb
-	@python3 scripts/stamp.py $@ $(FINAL_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(FUNC_SDC) \
-	    flow/eco.tcl $(ROUTE_FILES) $(FAST_LIB) -- ECO_PERIOD=$(ECO_PERIOD)
+eco_previous   = $(if $(filter 1,$(1)),$(FINAL_DIR)/final,$(ECO_DIR)/round$(call eco_minus_one,$(1))/eco)
+eco_prev_spef  = $(if $(filter 1,$(1)),$(FINAL_DIR)/final,$(ECO_DIR)/round$(call eco_minus_one,$(1))/eco)
+eco_minus_one  = $(word $(1),0 1 2 3 4 5 6 7 8)
+eco_script     = $(or $(ECO_SCRIPT_$(1)),flow/eco.tcl)
 
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
-	$(CORNER_ENV) $(RC_RULES_ENV) INPUT_DB=$(FINAL_DIR)/final.odb CLK_CORE_PERIOD=$(ECO_PERIOD) \
-	    SPEF_SLOW=$(ECO_SPEF_SLOW) SPEF_FAST=$(ECO_SPEF_FAST) \
-	    $(LAYOUT_ROUTE) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+define ECO_ROUND
+$(ECO_DIR)/round$(1)/inputs.sha256: FORCE $(call eco_previous,$(1)).odb
+	@python3 scripts/stamp.py $$@ $(call eco_previous,$(1)).odb $(call eco_prev_spef,$(1))_slow.spef \
+	    $(call eco_prev_spef,$(1))_fast.spef $(FUNC_SDC) $(call eco_script,$(1)) $(ROUTE_FILES) $(FAST_LIB) \
+	    -- ECO_PERIOD=$(ECO_PERIOD) ROUND=$(1)
 
-# Fails when the round touches more than the limit
-$(ECO_DIR)/touched.txt: $(ECO_DIR)/eco.odb scripts/eco_touched.py
-	python3 scripts/eco_touched.py --base $(FINAL_DIR)/final.def --eco $(ECO_DIR)/eco.def \
-	    --limit-pct $(ECO_TOUCH_LIMIT_PCT) --list $(@D)/touched_cells.tsv 2>&1 | tee $@.part
-	mv $@.part $@
+$(ECO_DIR)/round$(1)/eco.odb: $(ECO_DIR)/round$(1)/inputs.sha256
+	$$(CORNER_ENV) $$(RC_RULES_ENV) INPUT_DB=$(call eco_previous,$(1)).odb CLK_CORE_PERIOD=$(ECO_PERIOD) \
+	    SPEF_SLOW=$(call eco_prev_spef,$(1))_slow.spef SPEF_FAST=$(call eco_prev_spef,$(1))_fast.spef ECO_ROUND=$(1) \
+	    $$(LAYOUT_ROUTE) $(call eco_script,$(1)) 2>&1 | tee $$(@D)/eco.log
+
+# The round's own count against the layout before it, then the running
+# count of all rounds against the base, which fails above the limit.
+$(ECO_DIR)/round$(1)/touched.txt: $(ECO_DIR)/round$(1)/eco.odb scripts/eco_touched.py
+	{ echo "Round $(1) against the layout before it"; \
+	  python3 scripts/eco_touched.py --base $(call eco_previous,$(1)).def --eco $(ECO_DIR)/round$(1)/eco.def \
+	      --limit-pct 100 --list $$(@D)/touched_round.tsv && \
+	  echo && echo "Rounds 1 to $(1) against the base" && \
+	  python3 scripts/eco_touched.py --base $(FINAL_DIR)/final.def --eco $(ECO_DIR)/round$(1)/eco.def \
+	      --limit-pct $(ECO_TOUCH_LIMIT_PCT) --list $$(@D)/touched_cells.tsv; } 2>&1 | tee $$@.part
+	mv $$@.part $$@
+endef
+
+$(foreach round,$(ECO_ROUNDS),$(eval $(call ECO_ROUND,$(round))))
+
+ECO_LAST := $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
+
+eco: $(ECO_DIR)/eco.odb $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round)/touched.txt)
+
+$(ECO_DIR)/eco.odb: $(ECO_LAST)/eco.odb $(ECO_LAST)/touched.txt
+	for file in eco.odb eco.def eco.v eco_slow.spef eco_typical.spef eco_fast.spef before.txt after.txt; do \
+	    cp $(ECO_LAST)/$$file $(ECO_DIR)/$$file.part && mv $(ECO_DIR)/$$file.part $(ECO_DIR)/$$file; \
+	done
+	cp $(ECO_LAST)/touched.txt $(ECO_DIR)/touched.txt
 
 # ------------------------------------------------------------------
 # GDS
@@ -54,6 +80,13 @@ $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb flow/gds.py $(KLAYOUT_TECH)
 	    DEF_FILE=$(ECO_DIR)/eco.def GDS_FILE=$@.part DESIGN=$(DESIGN) \
 	    python3 flow/gds.py 2>&1 | tee $(@D)/gds.log
 	mv $@.part $@
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The revision's views at 11.111 ns, made as the base's are (flow.mk)
+$(eval $(call VIEWS,eco-views,$(ECO_DIR),eco,$(ECO_PERIOD)))
 
 # ------------------------------------------------------------------
 # Equivalence with the frozen base
@@ -100,5 +133,36 @@ eco-signoff-base: $(FINAL_DIR)/final.odb
 # Report
 # ------------------------------------------------------------------
 
-eco-report: $(ECO_DIR)/touched.txt
-	@cat $(ECO_DIR)/touched.txt $(ECO_DIR)/before.txt $(ECO_DIR)/after.txt
+eco-report: eco
+	@for round in $(ECO_ROUNDS); do cat $(ECO_DIR)/round$$round/touched.txt $(ECO_DIR)/round$$round/before.txt $(ECO_DIR)/round$$round/after.txt; done
+
+# ------------------------------------------------------------------
+# Grid and macros against the base
+# ------------------------------------------------------------------
+
+# Sign-off's frozen layers cannot hold met1 and met4, which signal wires
+# share with the rails and straps, nor the macros' places: this check
+# compares them between the base and the revision.
+eco-check-grid: $(ECO_DIR)/check_grid.txt
+
+$(ECO_DIR)/check_grid.txt: $(ECO_DIR)/eco.odb $(FINAL_DIR)/final.odb scripts/check_grid_macros.py
+	python3 scripts/check_grid_macros.py --base $(FINAL_DIR)/final.def --revision $(ECO_DIR)/eco.def \
+	    2>&1 | tee $@.part
+	mv $@.part $@
+
+# The check is seen to fail on a DEF with one macro moved and on one with
+# a strap cut, both made from the placed layout.
+GRID_TEST_DIR := $(BUILD)/grid_check
+
+check-grid-selftest: $(GRID_TEST_DIR)/selftest.txt
+
+$(GRID_TEST_DIR)/selftest.txt: $(PLACED_DEF) scripts/check_grid_macros.py tests/grid_check/bad_defs.py
+	python3 tests/grid_check/bad_defs.py $(PLACED_DEF) $(GRID_TEST_DIR)
+	python3 scripts/check_grid_macros.py --base $(PLACED_DEF) --revision $(PLACED_DEF) > $(GRID_TEST_DIR)/same.log
+	for bad in macro_moved strap_cut; do \
+	    if python3 scripts/check_grid_macros.py --base $(PLACED_DEF) --revision $(GRID_TEST_DIR)/$$bad.def \
+	        > $(GRID_TEST_DIR)/$$bad.log; then echo "$$bad: the check passed a broken layout"; exit 1; fi; \
+	    echo "$$bad: $$(tail -n 1 $(GRID_TEST_DIR)/$$bad.log)"; \
+	done | tee $@.part
+	echo "same layout: $$(tail -n 1 $(GRID_TEST_DIR)/same.log)" | tee -a $@.part
+	mv $@.part $@

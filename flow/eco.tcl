@@ -18,6 +18,25 @@ set results $::env(RESULTS)
 set eco_setup_margin 0.030
 set eco_hold_margin  0.030
 
+# Moves by round. Round 1 sizes and buffers logic only, with every
+# register and the clock tree held. Round 2 answers what round 1 left
+# (run R08): ripple-carry chains of full adders behind registers of drive
+# 1 and 2, which sizing of the chain alone cannot reach. It may also size
+# registers, swap like pins and copy gates, and it prices area low,
+# because the share of touched instances binds this revision, not area.
+# Round 3 may also move cells along late paths to legal places.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set round_moves {
+    1 {size_registers 0 pin_swap 0 clone 0 area_per_period 0  copy_registers off moves 0}
+    2 {size_registers 1 pin_swap 1 clone 1 area_per_period 20 copy_registers any moves 0}
+    3 {size_registers 1 pin_swap 1 clone 1 area_per_period 20 copy_registers any moves 1}
+}
+if {![dict exists $round_moves $round]} {
+    error "ECO round $round has no moves in flow/eco.tcl"
+}
+set moves [dict get $round_moves $round]
+puts "ECO round $round: $moves"
+
 # ------------------------------------------------------------------
 # Base timing
 # ------------------------------------------------------------------
@@ -37,6 +56,18 @@ foreach inst [$block getInsts] {
     dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Holds of an earlier round are stored in its database: start clear.
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
+
 # The clock tree is frozen. Its nets and their drivers are kept out of
 # the repair, and so are the registers, whose size sets the tree's loads.
 set frozen_nets 0
@@ -51,9 +82,11 @@ foreach net [$block getNets] {
         incr frozen_cells
     }
 }
-foreach register [all_registers -cells] {
-    set_dont_touch $register
-    incr frozen_cells
+if {![dict get $moves size_registers]} {
+    foreach register [all_registers -cells] {
+        set_dont_touch $register
+        incr frozen_cells
+    }
 }
 puts "frozen: $frozen_nets clock nets, $frozen_cells clock cells and registers"
 
@@ -64,13 +97,28 @@ puts "frozen: $frozen_nets clock nets, $frozen_cells clock cells and registers"
 remove_fillers
 global_route -start_incremental
 
-# Sizing and buffering only. Pin swaps, remapped cones, copies, removed
-# buffers and moves of other cells would all touch cells that the round
-# leaves alone.
+# Sizing and buffering, with pin swaps and copied gates where the round
+# allows them. Remapped cones, removed buffers and moves of other cells
+# would all touch cells that the round leaves alone, and the last gasp of
+# the repair may change the clock tree.
+if {[dict get $moves area_per_period] > 0} {
+    set_opt_config -area_per_period [dict get $moves area_per_period]
+}
+set options [list -setup_margin $eco_setup_margin -skip_remap -skip_buffer_removal \
+                 -skip_placing_again -skip_last_gasp]
+if {![dict get $moves moves]} {
+    lappend options -skip_cell_moves
+}
+if {![dict get $moves pin_swap]} {
+    lappend options -skip_pin_swap
+}
+if {![dict get $moves clone]} {
+    lappend options -skip_gate_cloning
+}
+lappend options -copy_registers [dict get $moves copy_registers]
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin \
-    -skip_pin_swap -skip_remap -skip_gate_cloning -skip_buffer_removal \
-    -skip_cell_moves -skip_placing_again -skip_last_gasp
+repair_timing -setup {*}$options
+
 
 # Hold covers the shift paths as well, as in the base flow.
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -126,13 +174,13 @@ puts "nets to route again: [dict size $touched_nets]"
 
 global_route -end_incremental -verbose
 
-if {[dict size $touched_nets] > 0} {
-    detailed_route \
-        -bottom_routing_layer    [lindex [split $signal_layers -] 0] \
-        -top_routing_layer       [lindex [split $signal_layers -] 1] \
-        -output_drc              $results/eco_route_drc.rpt \
-        -droute_end_iter         $droute_end_iter
-}
+# The router runs in every round: a repair may take its own change back
+# and still leave the nets it tried without wires.
+detailed_route \
+    -bottom_routing_layer    [lindex [split $signal_layers -] 0] \
+    -top_routing_layer       [lindex [split $signal_layers -] 1] \
+    -output_drc              $results/eco_route_drc.rpt \
+    -droute_end_iter         $droute_end_iter
 
 # ------------------------------------------------------------------
 # Fill and supplies
