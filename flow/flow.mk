@@ -4,7 +4,7 @@
 
 include tools/layout.mk
 
-.PHONY: floorplan pdn place check-floorplan picture cts grt route final gds views route-pictures
+.PHONY: floorplan pdn place check-floorplan picture cts grt route final gds views eco-views route-pictures
 
 # ------------------------------------------------------------------
 # Settings
@@ -250,8 +250,11 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/gds_inputs.sha256
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Views describe the block at the base period. The netlist and the SPEF
-# of each corner come from the finish stage.
+# Views describe each revision at its own period: the base from the finish
+# stage at 11.627 ns, the 90 MHz revision from the last ECO round at
+# 11.111 ns. The netlist and the SPEF of each corner come with the layout.
+# Each corner's timing model is written in a session of its own, from an
+# SDC without the driving cells, so the fast view gets no slow delays.
 BASE_PERIOD  := $(firstword $(REPORT_PERIODS))
 VIEW_CORNERS := slow typical fast
 
@@ -259,25 +262,31 @@ view_libs_slow    = $(SLOW_LIB) $(SRAM_LIB)
 view_libs_typical = $(TYPICAL_LIB) $(SRAM_LIB)
 view_libs_fast    = $(FAST_LIB) $(SRAM_LIB)
 
-VIEW_ENV = DESIGN=$(DESIGN) INPUT_DB=$(FINAL_DIR)/final.odb RESULTS=$(FINAL_DIR) CLK_CORE_PERIOD=$(BASE_PERIOD)
+# VIEWS target, folder, layout stem, period
+define VIEWS
+$(1): $(2)/$(DESIGN).lef $(2)/$(DESIGN)_func.sdc $(2)/$(DESIGN)_shift.sdc \
+      $(foreach corner,$(VIEW_CORNERS),$(2)/$(DESIGN)_$(corner).lib)
 
-views: $(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN)_shift.sdc \
-       $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib)
+$(2)/$(DESIGN).lef $(2)/$(DESIGN)_func.sdc &: $(2)/$(3).odb flow/views.tcl $(FUNC_SDC)
+	DESIGN=$(DESIGN) INPUT_DB=$(2)/$(3).odb RESULTS=$(2) CLK_CORE_PERIOD=$(4) LIB_FILES='$$(view_libs_slow)' \
+	    SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(2)/$(3)_slow.spef MODE=func \
+	    $$(LAYOUT) flow/views.tcl 2>&1 | tee $(2)/views_func.log
 
-$(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN)_func.sdc &: $(FINAL_DIR)/final.odb flow/views.tcl $(FUNC_SDC)
-	$(VIEW_ENV) LIB_FILES='$(view_libs_slow)' SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(FINAL_DIR)/final_slow.spef MODE=func \
-	    $(LAYOUT) flow/views.tcl 2>&1 | tee $(FINAL_DIR)/views_func.log
+$(2)/$(DESIGN)_shift.sdc: $(2)/$(3).odb flow/views.tcl $(SHIFT_SDC)
+	DESIGN=$(DESIGN) INPUT_DB=$(2)/$(3).odb RESULTS=$(2) CLK_CORE_PERIOD=$(4) LIB_FILES='$$(view_libs_slow)' \
+	    SDC_FILE=$(SHIFT_SDC) SPEF_FILE=$(2)/$(3)_slow.spef MODE=shift \
+	    $$(LAYOUT) flow/views.tcl 2>&1 | tee $(2)/views_shift.log
 
-$(FINAL_DIR)/$(DESIGN)_shift.sdc: $(FINAL_DIR)/final.odb flow/views.tcl $(SHIFT_SDC)
-	$(VIEW_ENV) LIB_FILES='$(view_libs_slow)' SDC_FILE=$(SHIFT_SDC) SPEF_FILE=$(FINAL_DIR)/final_slow.spef MODE=shift \
-	    $(LAYOUT) flow/views.tcl 2>&1 | tee $(FINAL_DIR)/views_shift.log
+$(2)/model.sdc: $(FUNC_SDC)
+	sed '/set_driving_cell/d' $$< > $$@
 
-$(FINAL_DIR)/model.sdc: $(FUNC_SDC)
-	sed '/set_driving_cell/d' $< > $@
+$(2)/$(DESIGN)_%.lib: $(2)/$(3).odb $(2)/model.sdc flow/timing_model.tcl
+	DESIGN=$(DESIGN) INPUT_DB=$(2)/$(3).odb RESULTS=$(2) CLK_CORE_PERIOD=$(4) LIB_FILES='$$(view_libs_$$*)' \
+	    SDC_FILE=$(2)/model.sdc SPEF_FILE=$(2)/$(3)_$$*.spef CORNER=$$* \
+	    $$(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(2)/model_$$*.log
+endef
 
-$(FINAL_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/final.odb $(FINAL_DIR)/model.sdc flow/timing_model.tcl
-	$(VIEW_ENV) LIB_FILES='$(view_libs_$*)' SDC_FILE=$(FINAL_DIR)/model.sdc SPEF_FILE=$(FINAL_DIR)/final_$*.spef CORNER=$* \
-	    $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(FINAL_DIR)/model_$*.log
+$(eval $(call VIEWS,views,$(FINAL_DIR),final,$(BASE_PERIOD)))
 
 # ------------------------------------------------------------------
 # Pictures of the routed layout
