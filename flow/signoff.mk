@@ -169,25 +169,31 @@ ci:
 # Full sign-off
 # ------------------------------------------------------------------
 
-# Every stage to GDS with the ECO round, the whole sign-off run on the base
-# and on the 90 MHz revision, then the own checks on the base layout.
+# Every stage of both revisions to GDS and views, the whole sign-off run on
+# the base and on the 90 MHz revision, then the own checks on each layout
+# and the grid and macro check of the revision against the base.
 # SIGNOFF OPEN leaves the block unsigned without failing the target,
 # because its misses are the pending rows.
-SIGNOFF_STAGES ?= all gds eco eco-gds eco-eq
+SIGNOFF_STAGES ?= all gds views eco eco-gds eco-views eco-eq
 SIGNOFF_FLAGS  ?=
 OWN_RESULTS    := scan_shift xcheck clocks targets
+ECO_CHECK_DIR  := $(BUILD)/eco/checks
 
 signoff:
 	$(SUBMAKE) $(SIGNOFF_STAGES)
 	mkdir -p $(CHECK_DIR)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || true
 	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff 2>&1 | tee $(CHECK_DIR)/signoff_eco.log || true
-	rm -f $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result).txt)
+	rm -f $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result).txt $(ECO_CHECK_DIR)/$(result).txt)
+	rm -f $(BUILD)/eco/check_grid.txt
 	$(SUBMAKE) -k own-checks CHECK_DEF=$(FINAL_DEF) || true
+	$(SUBMAKE) -k own-checks CHECK_DEF=$(BUILD)/eco/eco.def CHECK_DIR=$(ECO_CHECK_DIR) || true
+	$(SUBMAKE) eco-check-grid || true
 	@echo; \
 	failed=0; \
-	for result in $(OWN_RESULTS); do \
-	    if [ -f $(CHECK_DIR)/$$result.txt ]; then echo "own check $$result passed"; \
+	for result in $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result) $(ECO_CHECK_DIR)/$(result)) \
+	              $(BUILD)/eco/check_grid; do \
+	    if [ -f $$result.txt ]; then echo "own check $$result passed"; \
 	    else echo "own check $$result FAILED"; failed=1; fi; \
 	done; \
 	for log in signoff signoff_eco; do \
