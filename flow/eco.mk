@@ -4,7 +4,7 @@
 
 include tools/eco.mk
 
-.PHONY: eco eco-gds eco-eq eco-signoff eco-signoff-base eco-report eco-check-grid check-grid-selftest
+.PHONY: eco eco-gds eco-eq eco-signoff eco-signoff-base eco-report eco-check-grid check-grid-selftest eco-touched-selftest
 
 # ------------------------------------------------------------------
 # Settings
@@ -165,4 +165,20 @@ $(GRID_TEST_DIR)/selftest.txt: $(PLACED_DEF) scripts/check_grid_macros.py tests/
 	    echo "$$bad: $$(tail -n 1 $(GRID_TEST_DIR)/$$bad.log)"; \
 	done | tee $@.part
 	echo "same layout: $$(tail -n 1 $(GRID_TEST_DIR)/same.log)" | tee -a $@.part
+	mv $@.part $@
+
+# The instance count is seen to fail on a copy of the placed DEF with every
+# 16th standard cell moved by one site (about 6% of the instances).
+eco-touched-selftest: $(GRID_TEST_DIR)/touched_selftest.txt
+
+$(GRID_TEST_DIR)/touched_selftest.txt: $(PLACED_DEF) scripts/eco_touched.py tests/eco_touched/moved_def.py
+	mkdir -p $(@D)
+	python3 tests/eco_touched/moved_def.py $(PLACED_DEF) $(GRID_TEST_DIR)/moved.def 16
+	if python3 scripts/eco_touched.py --base $(PLACED_DEF) --eco $(GRID_TEST_DIR)/moved.def \
+	    --limit-pct $(ECO_TOUCH_LIMIT_PCT) > $(GRID_TEST_DIR)/moved.log; then \
+	    echo "moved: the count passed a layout with 6% of its cells moved"; exit 1; fi
+	python3 scripts/eco_touched.py --base $(PLACED_DEF) --eco $(PLACED_DEF) \
+	    --limit-pct $(ECO_TOUCH_LIMIT_PCT) > $(GRID_TEST_DIR)/unmoved.log
+	{ echo "moved: $$(tail -n 1 $(GRID_TEST_DIR)/moved.log)"; \
+	  echo "same layout: $$(tail -n 1 $(GRID_TEST_DIR)/unmoved.log)"; } | tee $@.part
 	mv $@.part $@
