@@ -84,26 +84,248 @@ a new value where the pattern expects the old one.
 6. Views
 ========
 
-``make views`` writes the hand-off views into ``build/orthite_hdr/final``.
-They are listed in the following table.
+Both revisions are delivered with the same set of views, made by make from
+the committed flow. ``make views`` writes the 86 MHz base's views into
+``build/orthite_hdr/final``, and ``make eco eco-gds eco-views`` the 90 MHz
+revision's into ``build/orthite_hdr/eco``. They are listed in the
+following table.
 
-==========================================  ================================================
-File                                        Content
-==========================================  ================================================
-``final.gds``                               Layout, with the kit's cells and SRAMs merged
-``orthite_hdr.lef``                         Abstract with pins and obstructions
-``orthite_hdr_{slow,typical,fast}.lib``     Timing models, one corner each
-``final.v``                                 Netlist with scan
-``final_{slow,typical,fast}.spef``          Parasitics from the kit's rule sets
-``orthite_hdr_{func,shift}.sdc``            Constraints of both modes
-==========================================  ================================================
+==========================================  ==========================================  ================================================
+Base, in ``final/``                         Revision, in ``eco/``                       Content
+==========================================  ==========================================  ================================================
+``final.gds``                               ``eco.gds``                                 Layout, with the kit's cells and SRAMs merged
+``orthite_hdr.lef``                         ``orthite_hdr.lef``                         Abstract with pins and obstructions
+``orthite_hdr_{slow,typical,fast}.lib``     ``orthite_hdr_{slow,typical,fast}.lib``     Timing models, one corner each, each written in
+                                                                                        a session of its own
+``final.v``                                 ``eco.v``                                   Netlist with scan
+``final_{slow,typical,fast}.spef``          ``eco_{slow,typical,fast}.spef``            Parasitics from the kit's rule sets
+``orthite_hdr_func.sdc``                    ``orthite_hdr_func.sdc``                    Functional constraints, ``clk_core`` at 11.627 ns
+                                                                                        (base) or 11.111 ns (revision)
+``orthite_hdr_shift.sdc``                   ``orthite_hdr_shift.sdc``                   Shift constraints, both clocks at 40 ns
+==========================================  ==========================================  ================================================
 
-The ``clk_core`` insertion delay inside the block is about 4.5 ns at
-ss_100C_1v60 and 1.6 ns at ff_n40C_1v95 (run R06). The timing models carry
+The revision keeps the base's floorplan, pins, macros, grid and clock
+tree, so its LEF abstract is the base's. The 90 MHz revision is not
+signed off: it misses 11.111 ns on one path (see the README's status), so
+its views describe a block that meets 86 MHz and misses 90 MHz by that
+figure.
+
+The ``clk_core`` insertion delay inside the block is about 5.0 ns at
+ss_100C_1v60 and 1.8 ns at ff_n40C_1v95 (run R07). The timing models carry
 it, so the SoC must allow for the input hold that it implies at the slow
 corner, or balance its own clock to the block's.
 
-7. Risks
+7. Pin order
+============
+
+The pin order of ``flow/pin_order.csv`` is part of the hand-off: the south
+edge follows the frame-store DMA's order, west to east, and the west edge
+holds APB, clocks, resets and scan, south to north. South pins are on met2
+and west pins on met3. The pixel group is centred in the west half of the
+south edge and the status and HDR group in the east half.
+
+South edge, west to east:
+
+========  ================
+Position  Port            
+========  ================
+0         ``pix_valid``
+1         ``pix_ready``
+2         ``pix_first``
+3         ``pix_last``
+4         ``pix_ref[0]``
+5         ``pix_ref[1]``
+6         ``pix_ref[2]``
+7         ``pix_ref[3]``
+8         ``pix_ref[4]``
+9         ``pix_ref[5]``
+10        ``pix_ref[6]``
+11        ``pix_ref[7]``
+12        ``pix_ref[8]``
+13        ``pix_ref[9]``
+14        ``pix_ref[10]``
+15        ``pix_ref[11]``
+16        ``pix_alt[0]``
+17        ``pix_alt[1]``
+18        ``pix_alt[2]``
+19        ``pix_alt[3]``
+20        ``pix_alt[4]``
+21        ``pix_alt[5]``
+22        ``pix_alt[6]``
+23        ``pix_alt[7]``
+24        ``pix_alt[8]``
+25        ``pix_alt[9]``
+26        ``pix_alt[10]``
+27        ``pix_alt[11]``
+28        ``sts_valid``
+29        ``sts_ready``
+30        ``sts_data[0]``
+31        ``sts_data[1]``
+32        ``sts_data[2]``
+33        ``sts_data[3]``
+34        ``sts_data[4]``
+35        ``sts_data[5]``
+36        ``sts_data[6]``
+37        ``sts_data[7]``
+38        ``sts_data[8]``
+39        ``sts_data[9]``
+40        ``sts_data[10]``
+41        ``sts_data[11]``
+42        ``sts_data[12]``
+43        ``sts_data[13]``
+44        ``sts_data[14]``
+45        ``sts_data[15]``
+46        ``sts_data[16]``
+47        ``sts_data[17]``
+48        ``sts_data[18]``
+49        ``sts_data[19]``
+50        ``sts_data[20]``
+51        ``sts_data[21]``
+52        ``sts_data[22]``
+53        ``sts_data[23]``
+54        ``sts_data[24]``
+55        ``sts_data[25]``
+56        ``sts_data[26]``
+57        ``sts_data[27]``
+58        ``sts_data[28]``
+59        ``sts_data[29]``
+60        ``sts_data[30]``
+61        ``sts_data[31]``
+62        ``hdr_valid``
+63        ``hdr_ready``
+64        ``hdr_first``
+65        ``hdr_last``
+66        ``hdr_data[0]``
+67        ``hdr_data[1]``
+68        ``hdr_data[2]``
+69        ``hdr_data[3]``
+70        ``hdr_data[4]``
+71        ``hdr_data[5]``
+72        ``hdr_data[6]``
+73        ``hdr_data[7]``
+74        ``hdr_data[8]``
+75        ``hdr_data[9]``
+76        ``hdr_data[10]``
+77        ``hdr_data[11]``
+78        ``hdr_data[12]``
+79        ``hdr_data[13]``
+80        ``hdr_data[14]``
+81        ``hdr_data[15]``
+========  ================
+
+West edge, south to north:
+
+========  ==================
+Position  Port              
+========  ==================
+0         ``clk_apb``
+1         ``rst_apb_n``
+2         ``apb_psel``
+3         ``apb_penable``
+4         ``apb_pwrite``
+5         ``apb_pready``
+6         ``apb_pslverr``
+7         ``apb_paddr[0]``
+8         ``apb_paddr[1]``
+9         ``apb_paddr[2]``
+10        ``apb_paddr[3]``
+11        ``apb_paddr[4]``
+12        ``apb_paddr[5]``
+13        ``apb_paddr[6]``
+14        ``apb_paddr[7]``
+15        ``apb_paddr[8]``
+16        ``apb_paddr[9]``
+17        ``apb_paddr[10]``
+18        ``apb_paddr[11]``
+19        ``apb_pwdata[0]``
+20        ``apb_pwdata[1]``
+21        ``apb_pwdata[2]``
+22        ``apb_pwdata[3]``
+23        ``apb_pwdata[4]``
+24        ``apb_pwdata[5]``
+25        ``apb_pwdata[6]``
+26        ``apb_pwdata[7]``
+27        ``apb_pwdata[8]``
+28        ``apb_pwdata[9]``
+29        ``apb_pwdata[10]``
+30        ``apb_pwdata[11]``
+31        ``apb_pwdata[12]``
+32        ``apb_pwdata[13]``
+33        ``apb_pwdata[14]``
+34        ``apb_pwdata[15]``
+35        ``apb_pwdata[16]``
+36        ``apb_pwdata[17]``
+37        ``apb_pwdata[18]``
+38        ``apb_pwdata[19]``
+39        ``apb_pwdata[20]``
+40        ``apb_pwdata[21]``
+41        ``apb_pwdata[22]``
+42        ``apb_pwdata[23]``
+43        ``apb_pwdata[24]``
+44        ``apb_pwdata[25]``
+45        ``apb_pwdata[26]``
+46        ``apb_pwdata[27]``
+47        ``apb_pwdata[28]``
+48        ``apb_pwdata[29]``
+49        ``apb_pwdata[30]``
+50        ``apb_pwdata[31]``
+51        ``apb_prdata[0]``
+52        ``apb_prdata[1]``
+53        ``apb_prdata[2]``
+54        ``apb_prdata[3]``
+55        ``apb_prdata[4]``
+56        ``apb_prdata[5]``
+57        ``apb_prdata[6]``
+58        ``apb_prdata[7]``
+59        ``apb_prdata[8]``
+60        ``apb_prdata[9]``
+61        ``apb_prdata[10]``
+62        ``apb_prdata[11]``
+63        ``apb_prdata[12]``
+64        ``apb_prdata[13]``
+65        ``apb_prdata[14]``
+66        ``apb_prdata[15]``
+67        ``apb_prdata[16]``
+68        ``apb_prdata[17]``
+69        ``apb_prdata[18]``
+70        ``apb_prdata[19]``
+71        ``apb_prdata[20]``
+72        ``apb_prdata[21]``
+73        ``apb_prdata[22]``
+74        ``apb_prdata[23]``
+75        ``apb_prdata[24]``
+76        ``apb_prdata[25]``
+77        ``apb_prdata[26]``
+78        ``apb_prdata[27]``
+79        ``apb_prdata[28]``
+80        ``apb_prdata[29]``
+81        ``apb_prdata[30]``
+82        ``apb_prdata[31]``
+83        ``clk_core``
+84        ``rst_core_n``
+85        ``scan_en``
+86        ``scan_mode``
+87        ``scan_in[0]``
+88        ``scan_in[1]``
+89        ``scan_in[2]``
+90        ``scan_in[3]``
+91        ``scan_in[4]``
+92        ``scan_in[5]``
+93        ``scan_in[6]``
+94        ``scan_in[7]``
+95        ``scan_in[8]``
+96        ``scan_out[0]``
+97        ``scan_out[1]``
+98        ``scan_out[2]``
+99        ``scan_out[3]``
+100       ``scan_out[4]``
+101       ``scan_out[5]``
+102       ``scan_out[6]``
+103       ``scan_out[7]``
+104       ``scan_out[8]``
+========  ==================
+
+8. Risks
 ========
 
 The SRAM macro has a typical view only. Its read data appear after the

@@ -277,8 +277,13 @@ Gaps between row macros     about 206 um
 Macro halo                  10 um
 ==========================  ==========================
 
+The base netlist of run R07, synthesized at the block's own 11.627 ns,
+starts at 45.94% on this outline, above the 45.5% below which the outline
+would be derived again, so the outline stays as frozen.
+
 ``clk_core`` enters on the west edge and is buffered to a trunk along
-channels 1 and 2, with a clock gate for each unit. The SRAM clock pins hang
+channels 1 and 2, with a clock gate for each unit. Every clock gate takes
+the strongest size, ``sdlclkp_4``, before the tree is built (run R07). The SRAM clock pins hang
 on the register tree. ``clk_apb`` drives a small tree near the registers.
 
 7. Test
@@ -296,39 +301,47 @@ two clocks.
 =======
 
 The plan estimated 38,000 cells at FFT_WIDTH 16. The first synthesis at
-the widest legal FFT_WIDTH of 16 gives 32,909 cells, so FFT_WIDTH stays at
-16 and the planned size is corrected to 33,000 cells. FFT_WIDTH 14 gives
-30,296. The count by unit is given in the following table (``make synth``,
-``build/orthite_hdr/synth/cells_by_unit.txt``).
+the widest legal FFT_WIDTH of 16, made for the freeze gate at 10.555 ns,
+gave 32,909 cells, so FFT_WIDTH stays at 16 and the planned size is
+corrected to 33,000 cells. FFT_WIDTH 14 gives 30,296. The base is
+synthesized at its own period of 11.627 ns, which gives 32,727 cells
+(run R07). The count by unit is given in the following table (``make
+synth``, ``build/orthite_hdr/synth/cells_by_unit.txt``).
 
 =====================  ========  =========
 Unit                   Cells     Registers
 =====================  ========  =========
-orthite_cross_power    10,640    1,337
-orthite_fft            8,058     1,740
-orthite_warp_blend     4,165     1,039
-orthite_row_reader     4,016     620
-orthite_peak           2,071     385
-orthite_transpose      1,271     493
+orthite_cross_power    10,533    1,337
+orthite_fft            7,867     1,740
+orthite_row_reader     4,103     620
+orthite_warp_blend     4,098     1,039
+orthite_peak           2,070     385
+orthite_transpose      1,345     493
 orthite_regs           875       338
-orthite_input          750       300
+orthite_input          743       300
 orthite_output         313       107
-SRAM wrappers (10)     615       436
-Clock gates, top       135       5
-Total                  32,909    6,800
+SRAM wrappers (10)     612       436
+Clock gates, top       168       5
+Total                  32,727    6,800
 =====================  ========  =========
 
 Layout adds taps, port buffers, the clock tree and timing repair, which
-bring the routed block of run R02 to 47,261 cells.
+bring the routed base of run R07 to 48,591 cells.
 
 9. RTL freeze
 =============
 
 The RTL is frozen at commit ``bf84edc``, the last commit that changed
 ``rtl/``. The freeze rests on three results. The ten testbench runs cover
-99.30% of lines and 99.07% of branches. Placed timing at ss_100C_1v60 with
-scan flops, clock gates, OCV and uncertainty meets 11.111 ns with +0.714 ns
-of slack, above the 0.556 ns that the 90 MHz revision needs. The first
+99.30% of lines and 99.07% of branches. In a trial (run R01) that
+synthesized and placed the RTL at 10.555 ns, the 90 MHz period less the
+0.556 ns freeze margin, placed timing at ss_100C_1v60 with scan flops,
+clock gates, OCV and uncertainty met 11.111 ns with +0.714 ns of slack,
+above the 0.556 ns that the 90 MHz revision needs. That trial measured the
+depth of the RTL only; it is made again with ``make place
+SYNTH_PERIOD=10.555 LAYOUT_PERIOD=10.555 BUILD=build/freeze_gate``. The
+base itself is timed at its own 11.627 ns in every stage, synthesis
+included, with at most 0.100 ns of repair margin (run R07). The first
 whole sign-off (run R03) found no fault in the RTL. From the freeze on,
 every RTL change needs a reason from a report, a review or a failing test,
 and is recorded with it.

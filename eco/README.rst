@@ -9,30 +9,37 @@ Orthite-HDR 90 MHz timing revision
 1. Revision
 ===========
 
-The base block is signed off at 86 MHz (``clk_core`` at 11.627 ns). The
-90 MHz revision runs ``clk_core`` at 11.111 ns with the same setup
-uncertainty of 0.349 ns, and is made by a timing ECO on the routed base.
-The RTL, the netlist function, the floorplan, the macros, the pins, the
-power grid and the clock tree are those of the base. A round may only
-size cells, add buffers and legalize the new and resized cells, and all
-rounds together may touch at most 5% of the base's instances.
+The base block is signed off at 86 MHz (``clk_core`` at 11.627 ns), and
+every stage of the base, synthesis included, times ``clk_core`` at that
+period. The 90 MHz revision runs ``clk_core`` at 11.111 ns with the same
+setup uncertainty of 0.349 ns, and is made by timing ECO rounds on the
+routed base. The RTL, the netlist function, the floorplan, the macros, the
+pins, the power grid and the clock tree are those of the base. A round may
+size cells, add buffers, copy gates, swap like pins and move cells to legal
+places, and all rounds together may touch at most 5% of the base's
+instances, fill, tap and decap cells left out.
 
-No RTL or test patch is needed, so this folder holds no patch. The base
-was synthesized and placed against 10.555 ns for this revision, and it
-already meets 11.111 ns at sign-off.
+No RTL or test patch is needed, so this folder holds no patch.
 
-2. Round
-========
+2. Rounds
+=========
 
-A round is ``flow/eco.tcl``, run on the base's ``final.odb``. It times the
-base at 11.111 ns with the base's extracted parasitics at the slow and fast
-corners, and repairs slew, capacitance and fanout, then setup, then hold
-(functional and shift paths). Clock nets, the cells that drive them and
-every register are kept out of the repair. After the repair every
-unchanged cell is locked while the new and resized cells are legalized,
-and only the nets on those cells lose their wires and are routed again.
-Fill, supply connection, the router's DRC check and extraction of the
-three corners follow.
+A round is ``flow/eco.tcl``, run by make on the layout and extraction of
+the round before it (round 1 on the base's ``final.odb`` and its SPEF),
+in a folder of its own, ``$(BUILD)/eco/roundN``. It times the layout at
+11.111 ns with extracted parasitics at the slow and fast corners, and
+repairs slew, capacitance and fanout, then setup, then hold (functional
+and shift paths). Clock nets and the cells that drive them are always
+kept out of the repair; the moves that each round allows are set in the
+script's ``round_moves`` table. After the repair every unchanged cell is
+locked while the new and resized cells are legalized, and only the nets
+on those cells lose their wires and are routed again. Fill, supply
+connection, the router's DRC check and extraction of the three corners
+follow.
+
+``ECO_ROUNDS`` lists the rounds that make the revision (default ``1``);
+the last of them is copied to ``$(BUILD)/eco/``, where the GDS, the views,
+the equivalence check and the sign-off read it.
 
 The repair keeps the margins in the following table over the extracted
 slack.
@@ -44,6 +51,27 @@ Setup           0.030 ns  rerouted nets are extracted again at sign-off
 Hold            0.030 ns  as for setup, at the fast corner
 ==============  ========  ===================================================
 
+The rounds run so far are listed in the following table. Each has a run
+record in ``runs/``.
+
+=======  ==================================  ==========  =====================  =================
+Round    Moves                               Touched     Setup at 11.111 ns     Kept
+=======  ==================================  ==========  =====================  =================
+1        sizing and buffering, registers     22 of       -0.217 to -0.182 ns    yes, the revision
+         and clock tree held                 48,601      (flow), -0.109 ns
+                                                         (sign-off)
+2        round 1, and register sizing, like  0           no gain                stopped
+         pins, gate and register copies,
+         area priced low
+3        round 2, and legal moves along      0           no gain                stopped
+         late paths
+=======  ==================================  ==========  =====================  =================
+
+All three rounds are recorded in ``runs/r08_eco_rounds.rst``. The
+revision misses 11.111 ns on one ripple-carry chain of the FFT's
+radix-8 twiddle multiplier, which no allowed move shortens; the item
+stands open in ``signoff/pending``.
+
 3. Targets
 ==========
 
@@ -51,21 +79,29 @@ The round's targets are listed in the following table. The include line
 ``-include flow/eco.mk`` in the Makefile makes them available. Each takes
 ``BUILD`` for the base's build folder and writes to ``$(BUILD)/eco/``.
 
-====================  ======================================================
-Target                Result
-====================  ======================================================
-``eco``               ``eco.odb``, ``eco.def``, ``eco.v``, SPEF of three
-                      corners, ``before.txt``, ``after.txt`` and
-                      ``touched.txt``, which fails above 5%
-``eco-gds``           ``eco.gds``
-``eco-eq``            equivalence of ``eco.v`` with the base's ``final.v``,
-                      registers paired one to one, in ``eq/``
-``eco-signoff``       sign-off of the revision (``ECO_CHECKS`` limits the
-                      checks), in ``signoff/``
-``eco-signoff-base``  slack, electrical and clock checks of the base at
-                      11.111 ns, in ``signoff_base/``
-``eco-report``        instances touched and timing before and after
-====================  ======================================================
+=====================  ======================================================
+Target                 Result
+=====================  ======================================================
+``eco``                each round of ``ECO_ROUNDS`` in ``roundN/``, with its
+                       ``before.txt``, ``after.txt`` and ``touched.txt``
+                       (the round's own count, then the running count
+                       against the base, which fails above 5%); the last
+                       round copied to ``eco.odb``, ``eco.def``, ``eco.v``
+                       and the SPEF of three corners
+``eco-gds``            ``eco.gds``
+``eco-views``          LEF, Liberty of three corners and SDC by mode at
+                       11.111 ns
+``eco-eq``             equivalence of ``eco.v`` with the base's ``final.v``,
+                       registers paired one to one, in ``eq/``
+``eco-check-grid``     met1 rails, met4 straps and macro places against the
+                       base (``check_grid.txt``)
+``eco-signoff``        sign-off of the revision (``ECO_CHECKS`` limits the
+                       checks), in ``signoff/``
+``eco-signoff-base``   slack, electrical and clock checks of the base at
+                       11.111 ns, in ``signoff_base/``
+``eco-report``         instances touched and timing before and after, by
+                       round
+=====================  ======================================================
 
 The sign-off configuration is ``signoff/orthite_hdr_eco.toml``. It takes
 the base's limits and implementation entries, runs the functional mode at
@@ -75,24 +111,15 @@ clock tree, ports, pins, pin order, outline, and met5 and via4, which
 carry only the grid). Its ``build`` entry selects the base's build folder
 and ``layout`` the layout under check.
 
-4. Rounds
-=========
+4. Grid and macros
+==================
 
-Each round has a run record in ``runs/``. The rounds so far are listed in
-the following table.
-
-=======  ==========================  ===============  ======================
-Round    Record                      Instances        Result
-=======  ==========================  ===============  ======================
-1        ``r04_eco_round1.rst``      0 of 48,490      no repair needed
-=======  ==========================  ===============  ======================
-
-5. Frozen check of an unchanged layout
-======================================
-
-Sign-off refuses to compare a layout with itself, so the ``frozen`` check
-ends in an error when a round changes nothing, as round 1 does. The
-instance count of ``eco-report`` and the paired equivalence of ``eco-eq``
-then show that the revision is the base. The row
-``orthite_hdr_eco:frozen`` in ``signoff/pending`` must give that reason
-until a round changes the layout.
+Signal wires share met1 and met4 with the grid's rails and straps, and a
+legal move may shift cells, so the sign-off's ``[frozen]`` layers cannot
+hold those layers or the macros' places. ``scripts/check_grid_macros.py``
+(``make eco-check-grid``) compares every special wire and via on met1 and
+met4, net by net, and the master, status, place and orientation of every
+SRAM between the base's and the revision's DEF. ``make
+check-grid-selftest``, which CI runs, shows it failing on a copy of the
+placed DEF with one macro moved by 10 um and on one with a met4 strap cut,
+and passing on the DEF itself.
