@@ -86,3 +86,23 @@ without fill and taps.
      - 0
      - 494,612
      - ``r06_signoff_s3.rst``
+   * - R07
+     - whole sign-off, base at its own clock
+     - 11.627 / 11.111
+     - +0.350 / -0.217 (flow)
+     - 0 / -1.126
+     - +0.125
+     - 0
+     - 0
+     - 492,908
+     - ``r07_base_own_clock.rst``
+   * - R08
+     - ECO rounds 1 to 3, revision sign-off
+     - 11.111
+     - -0.109
+     - -0.409 (flow)
+     - +0.125
+     - 0
+     - 0
+     - 492,934
+     - ``r08_eco_rounds.rst``
