@@ -106,3 +106,13 @@ without fill and taps.
      - 0
      - 492,934
      - ``r08_eco_rounds.rst``
+   * - R09
+     - release run, clean checkout (base PASS)
+     - 11.627 / 11.111
+     - +0.350 / -0.109
+     - 0 / ..
+     - +0.125
+     - 0
+     - 0
+     - 492,908
+     - ``r09_release.rst``

@@ -1,0 +1,77 @@
+.. ==========================================================================
+.. release_notes.rst  Release notes of Orthite-HDR
+.. ==========================================================================
+
+=========================
+Orthite-HDR release notes
+=========================
+
+1. Release 1.0
+==============
+
+Release 1.0 is the 86 MHz base block, signed off, with the 90 MHz timing
+revision delivered alongside it and not signed off. Both revisions are
+rebuilt from a clean checkout by ``make signoff``, which runs every stage
+to GDS and views, the whole sign-off of both and every own check. The
+figures below come from that run, run R09, made at commit ``2cf7376``.
+
+1.1 Contents
+------------
+
+- RTL of the block (``rtl/``), frozen at commit ``bf84edc``, with the
+  bit-exact model, the generated scenes and the testbench of ten runs.
+- Constraints by mode (``constraints/``): func, with ``clk_core`` at
+  11.627 ns or, for the revision, 11.111 ns, and shift.
+- The layout flow from synthesis to GDS (``Makefile``, ``flow/``), the
+  ECO rounds of the revision (``flow/eco.tcl``) and the sign-off
+  configurations of both revisions (``signoff/``).
+- The views of both revisions, made by ``make views`` and ``make eco
+  eco-gds eco-views`` and listed in the integration notes, section 6:
+  GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and
+  SDC by mode.
+- The pin order (``flow/pin_order.csv``), given as a table in the
+  integration notes, section 7.
+
+1.2 Verdicts
+------------
+
+The sign-off command gave these verdicts in run R09::
+
+    SIGNOFF PASS orthite_hdr: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+    SIGNOFF FAIL orthite_hdr_eco (not signed off): 30 passed; failed: slack;
+    not applicable: rebuilt, levels, faults
+
+Every own check passed on both layouts (``runs/r09_release.rst``). The
+base is signed off; the revision is not.
+
+1.3 The 90 MHz revision
+-----------------------
+
+The revision is made by one ECO round on the routed base: 22 instances
+resized, 22 of the base's 48,601 (0.045%), fill, tap and decap cells
+left out, and no cell added, removed or moved. It is proved equivalent to
+the base register by register, and the sign-off's ``frozen`` check and
+the own grid and macro check find the logic, clock tree, pins, outline,
+grid and macros unchanged. Two further rounds, with register sizing,
+like-pin swaps, copies and legal moves, changed no cell and were stopped.
+
+1.4 Open items
+--------------
+
+- ``orthite_hdr_eco:slack``: the 90 MHz revision misses 11.111 ns by
+  0.109 ns on 2 of 14,143 endpoints, worst
+  ``u_fft.u_twiddle8.operand_re[0]`` to ``low_re[20]``, a ripple carry
+  through 14 full adders that synthesis at the base's own 11.627 ns chose.
+  No sizing, buffering, copy or legal move shortens it; a faster adder or a
+  change of the chain's polarity would, but both change the logic that the
+  revision keeps frozen. The revision is not signed off
+  (``signoff/pending``, ``runs/r08_eco_rounds.rst``).
+- Estimates: the SRAM read paths, and with them the setup and hold
+  figures, rest on the macro's typical view; power and drop rest on 5 mW
+  per SRAM.
+- Mutants 26, 102, 103, 104 and 110 survive; each is listed with its
+  reason in ``doc/verification.rst``.
+- The parabolic shift fit has an rms error of 0.103 px at FFT_WIDTH 16,
+  not better than 1/8 px on 24% of axes (``doc/arithmetic.rst``).
