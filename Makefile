@@ -15,12 +15,17 @@ DESIGN    := orthite_hdr
 FFT_WIDTH ?= 16
 THREADS   ?= 4
 
-# Synthesis times clk_core at the base's own 86 MHz period. The RTL
-# freeze gate was a trial at 10.555 ns, the 90 MHz period less the 0.556 ns
-# freeze margin (specification section 9, run R01); it is made again with
+# Synthesis times clk_core at the 90 MHz revision's 11.111 ns, so that it
+# builds the adders of the twiddle multipliers, butterflies and cross-power
+# products for the revision rather than as ripple chains that just meet
+# 11.627 ns (run R08: the revision's last miss was such a chain). Every
+# layout stage of the base stays at its own 11.627 ns (flow/flow.mk).
+# The RTL freeze gate was a trial at 10.555 ns, the 90 MHz period less the
+# 0.556 ns freeze margin (specification section 9, run R01); it is made
+# again with
 #   make place SYNTH_PERIOD=10.555 LAYOUT_PERIOD=10.555 BUILD=build/freeze_gate
 # and is never the base's default.
-SYNTH_PERIOD ?= 11.627
+SYNTH_PERIOD ?= 11.111
 
 RTL_FILES    ?= $(shell python3 scripts/rtl_files.py files)
 RTL_INC      ?= $(shell python3 scripts/rtl_files.py inc)

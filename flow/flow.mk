@@ -4,7 +4,7 @@
 
 include tools/layout.mk
 
-.PHONY: floorplan pdn place check-floorplan picture cts grt route final gds views eco-views route-pictures
+.PHONY: floorplan pdn place check-floorplan picture fft-picture cts grt route final gds views eco-views route-pictures
 
 # ------------------------------------------------------------------
 # Settings
@@ -24,10 +24,11 @@ FLOW_HOME  ?= /opt/orfs/flow
 RC_FILE    := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 FLOW_FILES := flow/settings.tcl flow/open.tcl flow/flow.mk tools/layout.mk
 
-# Every stage of the base times clk_core at its own period, as synthesis
-# does; repair keeps the setup margin of flow/settings.tcl on top. The
-# reports give the base and the 90 MHz periods.
-LAYOUT_PERIOD  ?= $(SYNTH_PERIOD)
+# Every layout stage of the base times clk_core at its own 86 MHz period,
+# and no stage repairs against a shorter one; repair keeps the setup
+# margin of flow/settings.tcl on top. Synthesis times the 90 MHz period
+# (Makefile). The reports give the base and the 90 MHz periods.
+LAYOUT_PERIOD  ?= 11.627
 REPORT_PERIODS := 11.627 11.111
 
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_RUN_LEF) $(SRAM_RUN_LEF)
@@ -92,7 +93,8 @@ $(PDN_DIR)/pdn.odb: $(PDN_DIR)/inputs.sha256
 # Placement with scan
 # ------------------------------------------------------------------
 
-place: $(PLACE_DIR)/placed.odb $(foreach period,$(REPORT_PERIODS),$(PLACE_DIR)/timing_$(period).txt)
+place: $(PLACE_DIR)/placed.odb $(foreach period,$(REPORT_PERIODS),$(PLACE_DIR)/timing_$(period).txt) \
+       $(PLACE_DIR)/crossings.txt
 
 $(GPLACE_DIR)/inputs.sha256: FORCE $(PDN_DIR)/pdn.odb
 	@python3 scripts/stamp.py $@ $(PDN_DIR)/pdn.odb $(FUNC_SDC) flow/global_place.tcl $(FLOW_FILES) \
@@ -120,6 +122,12 @@ $(PLACED_DEF): $(PLACE_DIR)/placed.odb
 $(PLACE_DIR)/timing_%.txt: $(PLACE_DIR)/placed.odb flow/report.tcl $(FUNC_SDC)
 	$(LAYOUT_ENV) INPUT_DB=$< CLK_CORE_PERIOD=$* $(LAYOUT) flow/report.tcl 2>&1 | tee $(@D)/report_$*.log
 
+# Row crossings of the pipelines; a wire of the FFT pipeline that crosses
+# a macro row after logic stops the flow here.
+$(PLACE_DIR)/crossings.txt: $(PLACE_DIR)/placed.odb flow/crossings.tcl
+	$(LAYOUT_ENV) INPUT_DB=$< REPORT=$@.part $(LAYOUT) flow/crossings.tcl 2>&1 | tee $(@D)/crossings.log
+	mv $@.part $@
+
 # ------------------------------------------------------------------
 # Floorplan check
 # ------------------------------------------------------------------
@@ -144,6 +152,19 @@ picture: $(PLACE_DIR)/placed.png
 $(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(PLACED_DEF) IMAGE=$@ \
 	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(@D)/picture.log
+
+# The placed FFT with its units in colours, beside its neighbours
+FFT_UNITS = --unit 'stage 1-4=u_fft.u_stage[1234].*' --unit twiddle=u_fft.u_twiddle.* \
+            --unit twiddle8=u_fft.u_twiddle8.* --unit 'stage 5=u_fft.u_stage5.*' \
+            --unit 'FFT input/output=u_fft.input_*,u_fft.out_*' --unit 'FFT control=u_fft.*' \
+            --unit 'cross power=u_cross_power.*' --unit 'row reader=u_row_reader.*' \
+            --unit transpose=u_transpose.* --unit peak=u_peak.*
+
+fft-picture: $(PLACE_DIR)/fft_units.png
+
+$(PLACE_DIR)/fft_units.png: $(PLACE_DIR)/placed.odb scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $(PLACED_DEF) --lef $(LAYOUT_LEFS) --out $@ --width 1000 \
+	    --title 'orthite_hdr placed, FFT units' $(FFT_UNITS)
 
 # ------------------------------------------------------------------
 # Corners after placement
