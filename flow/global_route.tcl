@@ -49,8 +49,16 @@ tee -file $results/overflow.txt \
 
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# Detailed routing starts only from a global route without overflow.
+# The incremental route keeps the first routes where it can. Where it
+# leaves overflow, the nets are routed again from scratch once.
 regexp -line {^Total\s.*/\s*(\d+)\s*$} [exec cat $results/overflow.txt] -> overflow
+if {$overflow > 0} {
+    tee -file $results/overflow.txt \
+        [list global_route -congestion_report_file $results/congestion.rpt -allow_congestion -verbose]
+    regexp -line {^Total\s.*/\s*(\d+)\s*$} [exec cat $results/overflow.txt] -> overflow
+}
+
+# Detailed routing starts only from a global route without overflow.
 if {$overflow > 0} {
     error "global route ends with $overflow tracks of overflow, see $results/congestion.rpt"
 }
