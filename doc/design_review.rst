@@ -11,7 +11,8 @@ Orthite-HDR design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second reading of the plan added cases R2-1 to
-R2-3. Each finding is listed in the following table with its severity, the
+R2-3, and a reading of release 1.0's placement and reports added R4-1 and
+R4-2. Each finding is listed in the following table with its severity, the
 fix and the test or run that covers it. The status column says whether that
 test or run has been carried out on the design as it stands.
 
@@ -131,3 +132,27 @@ test or run has been carried out on the design as it stands.
        in the interface specification and the integration notes.
      - Scan simulation script (capture procedure pulses one clock).
      - Rule stated; scan shift simulation prints it
+   * - R4-1
+     - The FFT pipeline crossed the middle macro row inside a logic stage:
+       the radix-8 twiddle multiplier's operand registers stood south of
+       the row and its product registers north of it, so the revision's
+       worst path carried the crossing (-0.109 ns at 11.111 ns, R09).
+     - Serious
+     - Synthesis builds the arithmetic for 11.111 ns while every layout
+       stage stays at 11.627 ns. The FFT's input registers are moved to
+       their loads in stage 1 after global placement, so the one crossing
+       falls ahead of them. The placement stage lists row crossings and
+       stops on one inside the FFT pipeline after logic.
+     - Crossing report of the placement stage (it stops the flow on the
+       placement of release 1.0); run R10; sign-off of both revisions, run
+       R11.
+     - Passed: no crossing after logic in the FFT pipeline; results in R11
+   * - R4-2
+     - The verification report placed surviving mutant 110 in the
+       cross-power unit; it lies in the transpose unit's clock-gate control
+       (``cross_linger`` bit 2 stuck at 1).
+     - Minor
+     - Place corrected; the reason was read again in the cross-power RTL
+       and holds: an idle unit that is clocked keeps its state.
+     - Verification report, section 2.
+     - Corrected

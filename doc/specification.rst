@@ -209,6 +209,15 @@ gates, OCV and uncertainty. The RTL is frozen only when placed timing meets
 only size, buffer, clone and move at most 5% of the instances with the
 clock tree frozen.
 
+Synthesis times ``clk_core`` at the revision's 11.111 ns, while every
+layout stage of the base times its own 11.627 ns and repairs against no
+shorter period. Synthesized at 11.627 ns, the adders of the twiddle
+multipliers, butterflies and cross-power products came out as ripple
+chains that just met the base period, and the revision's last miss (run
+R08) was such a chain, which no timing ECO may rebuild. Synthesized for
+11.111 ns, the routed base reads +0.579 ns at 11.627 ns and +0.063 ns at
+11.111 ns on the flow's extraction (run R10).
+
 A full adder takes about 1.2 ns at the slow corner, so every multiplier of
 the engine, the cross-power and the warp is split into at least three
 register stages. The running maximum of the peak unit compares and selects
@@ -247,6 +256,35 @@ Channel 2       FFT engine                                           ..
 Row 3           u_spectra_0, u_spectra_1 near the centre, N          port 0 south, port 1 north
 North band      cross-power, reciprocal table, peak                  ..
 ==============  ===================================================  =========================
+
+The channel contents above are the plan's. In the layout of release 1.1
+(run R10) channel 1 holds the whole FFT pipeline beside the peak unit and
+part of the row reader, and channel 2 the cross-power unit, the transpose
+control and the rest of the row reader.
+
+The FFT pipeline lies in channel 1, from its input registers through the
+five butterfly stages and both twiddle rotators to its output registers,
+so that the radix-8 twiddle multiplier keeps both of its register stages
+in one channel. A wire across a macro row costs about 0.4 ns of inverters
+and wire at the slow corner (run R10), and belongs on a path that has time
+for it, ahead of a register, not between a register and the adders that
+follow it. The placement script holds this in two ways:
+
+* After global placement the FFT's input registers move to the centre of
+  the loads that they drive in stage 1, found through the placer's buffers
+  (``load_guides`` in ``flow/settings.tcl``). The pipeline's one crossing
+  of row 2 then falls on the engine's input select and block shift, ahead
+  of the input registers; the RTL has no register between the select and
+  the shift.
+* The placement stage lists every data input of the FFT pipeline, the row
+  reader and the cross-power unit that is driven from across a macro row
+  (``flow/crossings.tcl``, ``build/orthite_hdr/place/crossings.txt``) and
+  stops on a crossing inside the FFT pipeline after logic.
+
+Placement regions are not used: this placer keeps a region closed to all
+other cells during global placement, which pushed the row reader and the
+peak unit out of channel 1, and every region trial of run R10 overflowed
+global routing at the central gap of row 2.
 
 Utilization is taken as OpenROAD reports it, the standard cells and macros
 over the core area, on the synthesized netlist with scan flops before taps,
@@ -303,26 +341,27 @@ two clocks.
 The plan estimated 38,000 cells at FFT_WIDTH 16. The first synthesis at
 the widest legal FFT_WIDTH of 16, made for the freeze gate at 10.555 ns,
 gave 32,909 cells, so FFT_WIDTH stays at 16 and the planned size is
-corrected to 33,000 cells. FFT_WIDTH 14 gives 30,296. The base is
-synthesized at its own period of 11.627 ns, which gives 32,727 cells
-(run R07). The count by unit is given in the following table (``make
-synth``, ``build/orthite_hdr/synth/cells_by_unit.txt``).
+corrected to 33,000 cells. FFT_WIDTH 14 gives 30,296. Synthesized at the
+base's own 11.627 ns the netlist had 32,727 cells (run R07); synthesized
+at the revision's 11.111 ns (section 5) it has 32,474 (run R10). The count
+by unit is given in the following table (``make synth``,
+``build/orthite_hdr/synth/cells_by_unit.txt``).
 
 =====================  ========  =========
 Unit                   Cells     Registers
 =====================  ========  =========
-orthite_cross_power    10,533    1,337
-orthite_fft            7,867     1,740
-orthite_row_reader     4,103     620
-orthite_warp_blend     4,098     1,039
-orthite_peak           2,070     385
-orthite_transpose      1,345     493
-orthite_regs           875       338
-orthite_input          743       300
-orthite_output         313       107
-SRAM wrappers (10)     612       436
-Clock gates, top       168       5
-Total                  32,727    6,800
+orthite_cross_power    10,592    1,337
+orthite_fft            7,725     1,740
+orthite_warp_blend     4,125     1,039
+orthite_row_reader     4,012     620
+orthite_peak           2,053     385
+orthite_transpose      1,267     493
+orthite_regs           864       338
+orthite_input          746       300
+orthite_output         318       107
+SRAM wrappers (10)     608       436
+Clock gates, top       164       5
+Total                  32,474    6,800
 =====================  ========  =========
 
 Layout adds taps, port buffers, the clock tree and timing repair, which
@@ -339,9 +378,10 @@ synthesized and placed the RTL at 10.555 ns, the 90 MHz period less the
 clock gates, OCV and uncertainty met 11.111 ns with +0.714 ns of slack,
 above the 0.556 ns that the 90 MHz revision needs. That trial measured the
 depth of the RTL only; it is made again with ``make place
-SYNTH_PERIOD=10.555 LAYOUT_PERIOD=10.555 BUILD=build/freeze_gate``. The
-base itself is timed at its own 11.627 ns in every stage, synthesis
-included, with at most 0.100 ns of repair margin (run R07). The first
+SYNTH_PERIOD=10.555 LAYOUT_PERIOD=10.555 BUILD=build/freeze_gate``. Every
+layout stage of the base is timed at its own 11.627 ns with at most
+0.100 ns of repair margin (run R07); synthesis times the revision's
+11.111 ns (section 5, run R10). The first
 whole sign-off (run R03) found no fault in the RTL. From the freeze on,
 every RTL change needs a reason from a report, a review or a failing test,
 and is recorded with it.
