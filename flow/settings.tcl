@@ -76,12 +76,14 @@ set signal_layers       met1-met4
 set clock_layers        met3-met4
 set place_density       0.55
 
-# The FFT's input registers are moved, after global placement, to the
-# centre of the loads that they drive in the first butterfly stage, so
-# that the pipeline's one crossing of the middle macro row falls on the
-# engine's input select and shift, ahead of the registers, and not between
-# the registers and the butterfly's adders (specification, floorplan).
-set load_guides         {u_fft.input_re* u_fft.input_im*}
+# A cell of the FFT pipeline that stands beyond a macro row from the
+# centre of its loads is moved there after global placement: in particular
+# the input registers, which the placer leaves beside their sources, move
+# to their loads in the first butterfly stage. The pipeline's one crossing
+# of the middle macro row then falls on the engine's input select and
+# shift, ahead of the registers, and not between registers and adders
+# (specification, floorplan).
+set load_guides         {u_fft.u_stage* u_fft.u_twiddle* u_fft.input_* u_fft.out_*}
 
 # Scan chains per clock, ordered over bands of this height
 set scan_chains         {clk_core {0 1 2 3 4 5 6 7} clk_apb {8}}
