@@ -139,10 +139,11 @@ test or run has been carried out on the design as it stands.
        worst path carried the crossing (-0.109 ns at 11.111 ns, R09).
      - Serious
      - Synthesis builds the arithmetic for 11.111 ns while every layout
-       stage stays at 11.627 ns. The FFT's input registers are moved to
-       their loads in stage 1 after global placement, so the one crossing
-       falls ahead of them. The placement stage lists row crossings and
-       stops on one inside the FFT pipeline after logic.
+       stage stays at 11.627 ns. After global placement every FFT
+       pipeline cell that stands beyond a macro row from its loads moves to
+       them, so the one crossing falls ahead of the input registers. The
+       placement stage lists row crossings and stops on one inside the FFT
+       pipeline after logic.
      - Crossing report of the placement stage (it stops the flow on the
        placement of release 1.0); run R10; sign-off of both revisions, run
        R11.

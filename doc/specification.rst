@@ -215,8 +215,9 @@ shorter period. Synthesized at 11.627 ns, the adders of the twiddle
 multipliers, butterflies and cross-power products came out as ripple
 chains that just met the base period, and the revision's last miss (run
 R08) was such a chain, which no timing ECO may rebuild. Synthesized for
-11.111 ns, the routed base reads +0.579 ns at 11.627 ns and +0.063 ns at
-11.111 ns on the flow's extraction (run R10).
+11.111 ns, the routed base reads +0.340 ns at 11.627 ns and -0.176 ns at
+11.111 ns on the flow's extraction (run R10), and ECO round 1 closes the
+revision.
 
 A full adder takes about 1.2 ns at the slow corner, so every multiplier of
 the engine, the cross-power and the warp is split into at least three
@@ -270,12 +271,14 @@ and wire at the slow corner (run R10), and belongs on a path that has time
 for it, ahead of a register, not between a register and the adders that
 follow it. The placement script holds this in two ways:
 
-* After global placement the FFT's input registers move to the centre of
-  the loads that they drive in stage 1, found through the placer's buffers
-  (``load_guides`` in ``flow/settings.tcl``). The pipeline's one crossing
-  of row 2 then falls on the engine's input select and block shift, ahead
-  of the input registers; the RTL has no register between the select and
-  the shift.
+* After global placement every cell of the FFT pipeline that stands
+  beyond a macro row from the centre of its loads moves there, its loads
+  found through the placer's buffers (``load_guides`` in
+  ``flow/settings.tcl``). The input registers, which the placer leaves
+  beside their sources, so move to their loads in stage 1, and the
+  pipeline's one crossing of row 2 falls on the engine's input select and
+  block shift, ahead of the input registers; the RTL has no register
+  between the select and the shift.
 * The placement stage lists every data input of the FFT pipeline, the row
   reader and the cross-power unit that is driven from across a macro row
   (``flow/crossings.tcl``, ``build/orthite_hdr/place/crossings.txt``) and

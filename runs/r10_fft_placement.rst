@@ -30,10 +30,11 @@ row reader 105 logic-to-logic inputs across a row.
 
 Every trial below was judged at global route: the worst setup slack at
 11.627 ns on global-route estimates before repair, the overflow after
-repair, and for the last ones the extracted slack after routing. The probe
-of each trial listed the worst path into every FFT register group with the
-half-perimeter of the longest net on it. Synthesis was at 11.627 ns in
-trials 1 to 13 and at 11.111 ns from trial 14 on; every layout stage
+repair, and for the last ones the extracted slack after routing. A probe
+script, run by hand and not part of the flow, listed for each trial the
+worst path into every FFT register group with the half-perimeter of the
+longest net on it. Synthesis was at 11.627 ns in
+trials 1 to 14 and at 11.111 ns from trial 15 on; every layout stage
 timed 11.627 ns.
 
 3. Trials with placement regions (attempt 1)
@@ -113,8 +114,9 @@ Causes, read from the placement pictures and the paths:
   placement, though the region is of the inclusive kind. The row reader,
   peak and transpose cells that the free placement puts in the lower
   channel were pushed into the upper channel (picture
-  ``r10_region_trial.png``, trial 17's region on the free placement of
-  trial 15), so the crossing traffic met at the middle row's central gap,
+  ``r10_region_trial.png``: global placement of trial 16 with the region
+  on the datapath and its input and output registers; compare
+  ``fft_units.png``), so the crossing traffic met at the middle row's central gap,
   where every overflow of trials 1 to 5 lay (x 1,600 to 1,800 um).
 * The SRAM capture registers followed their readers: in trial 1 the
   read-data registers of ``u_pix_short_even_b`` stood 800 to 1,045 um from
@@ -125,8 +127,8 @@ Causes, read from the placement pictures and the paths:
 * With only twiddle8 and stage 5 held (trial 13), stages 1 to 4 moved to
   the upper channel, and the crossing moved to the hop into twiddle8.
 
-No region trial routed, so regions were dropped. The region of trial 15
-and the capture placement are not in the flow.
+No region trial routed, so neither regions nor the capture placement are
+in the flow.
 
 4. Synthesis for the revision's period (attempt 2)
 ==================================================
@@ -135,17 +137,39 @@ Synthesis at 11.111 ns, with every layout stage at 11.627 ns, builds the
 adders of the butterflies, twiddle multipliers and cross-power products
 for the revision. Synthesis then gives 32,474 cells (32,727 at 11.627 ns).
 
-=====  ===============================================  =========  =========  ========
-Trial  Placement                                        11.627 ns  11.111 ns  Overflow
-=====  ===============================================  =========  =========  ========
-15     free                                             +0.465     -0.051     0
-16     regions as in trials 1, 9, 14, and datapath      ..         ..         7,986;
-       with input and output registers, single and                            2,405;
-       two-pass                                                               14,766;
-                                                                              1,714; 212
-17     free, FFT input registers moved to the centre    +0.579     +0.063     0
-       of their loads after global placement (kept)
-=====  ===============================================  =========  =========  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 12 12 12
+
+   * - Trial
+     - Placement
+     - 11.627 ns
+     - 11.111 ns
+     - Overflow
+   * - 15
+     - free
+     - +0.465
+     - -0.051
+     - 0
+   * - 16
+     - regions as in trials 1, 9 and 14, and on the datapath with its
+       input and output registers, in one and in two passes
+     - ..
+     - ..
+     - 7,986; 2,405; 14,766; 1,714; 212
+   * - 17a
+     - free, then the 32 input registers moved to the centre of their
+       loads in stage 1, found through the placer's buffers
+     - +0.579
+     - +0.063
+     - 0
+   * - 17b
+     - free, then every cell of the FFT pipeline that stands beyond a
+       macro row from the centre of its loads moved there (40 cells;
+       kept)
+     - +0.340
+     - -0.176
+     - 0
 
 Slacks are extracted by the flow at ss_100C_1v60 after routing. In trial
 15 the whole FFT pipeline, twiddle8 with both register stages and stage 5
@@ -153,31 +177,45 @@ included, lay between the south and middle rows; only the input registers
 stood in the upper channel beside their sources, and the worst path at
 11.111 ns was the hop from them into stage 1's adders (515 um, -0.051 ns).
 
-Trial 17 moves the 32 input registers, after global placement, to the
-centre of the loads that they drive in stage 1, found through the
-placer's buffers (``load_guides`` in ``flow/settings.tcl``). The one
-crossing of the middle row in the FFT pipeline then lies on the engine's
-input select and block shift, ahead of the registers, where the RTL has no
-register; its worst slack at 11.111 ns is +0.672 ns. A first version of
-the guide took the placer's buffers for the loads and moved the registers
-only a few um; its reroute left 1 track of overflow, and global route now
-routes again from scratch once where the incremental route leaves
-overflow.
+Trial 17a moved the input registers to stage 1, but nine stage-1
+inverters that the placer had put beside the registers' old place stayed
+in the upper channel, so the worst path crossed the middle row twice:
+``input_re[1]`` drove 145 fF through two ``buf_12`` up to them and back
+(sign-off of the revision +0.051 ns at 11.111 ns, with no ECO change).
+The crossing report counted it as a register driving logic through
+buffers and inverters.
+
+Trial 17b moves every cell of the FFT pipeline (``load_guides`` in
+``flow/settings.tcl``) that stands beyond a macro row from the centre of
+its loads, in two passes, so that the nine inverters move first and the
+input registers follow. The pipeline's one crossing of the middle row
+then lies on the engine's input select and block shift, ahead of the
+input registers, where the RTL has no register. Its local paths came out
+slower than in 17a (stage 5's butterfly -0.114 ns, the warp's products
+-0.176 ns at 11.111 ns): the base's repair stops at 11.627 ns plus its
+0.100 ns margin, so what lies between is as synthesis and sizing left it.
+ECO round 1 at 11.111 ns resizes 54 cells and the revision then reads
++0.040 ns on the flow's extraction and +0.152 ns in ``signoff --only
+slack`` (17a: +0.051 ns). 17b is kept.
+
+A first version of the guide of 17a took the placer's buffers for the
+loads and moved the registers only a few um; its incremental reroute left
+1 track of overflow, and global route now routes again from scratch once
+where the incremental route leaves overflow.
 
 5. Result
 =========
 
-Crossing report of trial 17 (``build/orthite_hdr/place/crossings.txt``)::
+Crossing report of trial 17b (``build/orthite_hdr/place/crossings.txt``)::
 
-    fft            7205 cells,    41 data inputs driven from across a macro row
-        inner register -> logic                9
-        into logic -> register                32
+    fft            7205 cells,    31 data inputs driven from across a macro row
+        into logic -> register                31
     row_reader     3987 cells,   580 data inputs driven from across a macro row
         inner logic -> logic                  25
         inner logic -> register                3
-        inner register -> logic              290
+        inner register -> logic              289
         inner register -> register             9
-        into logic -> logic                  225
+        into logic -> logic                  226
         into register -> logic                28
     cross_power   10542 cells,   272 data inputs driven from across a macro row
         into register -> logic               272
@@ -188,32 +226,53 @@ no longer crosses a row inside itself; the row reader still spans the
 middle row, and its worst setup slack at 11.111 ns is +0.260 ns
 (extracted by the flow).
 
-Worst paths of the base at 11.111 ns after routing (flow extraction):
+Worst setup paths at 11.111 ns, extracted by the flow at ss_100C_1v60,
+of the routed base and of the revision after ECO round 1 (slack in ns,
+longest net on the path in um, half-perimeter):
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 70 18
+   :widths: 44 14 14 14 14
 
-   * - Slack, ns
-     - Path
-     - Longest net, um
-   * - +0.063
-     - ``u_fft.input_re[1]`` to ``u_fft.u_stage1.delay_re[0][14]``
-     - 563
-   * - +0.140
-     - ``u_fft.u_stage4.out_re[0]`` to ``u_fft.u_twiddle8.operand_im[15]``
+   * - Path
+     - Base
+     - Net
+     - Revision
+     - Net
+   * - ``u_warp_blend`` products (``gather_s10`` to ``diff_cross``)
+     - -0.176
      - 23
-   * - +0.181
-     - ``u_fft.u_twiddle8.operand_im[0]`` to ``u_fft.u_twiddle8.low_im[20]``
-     - 20
-   * - +0.238
-     - ``u_cross_power.c_s2[2]`` to ``u_cross_power.k1_part_s3[0][23]``
-     - 74
-   * - +0.260
-     - ``u_row_reader.weight_clip[2]`` to ``u_row_reader.real_low[19]``
+     - +0.086
+     - 179
+   * - ``u_cross_power.c_minus_d_s2`` / ``c_s2`` to ``k3_part_s3`` / ``k1_part_s3``
+     - -0.131
      - 64
+     - +0.046
+     - 88
+   * - ``u_fft.u_stage5`` butterfly (``delay_im[0][0]`` to ``delay_im[0][15]``)
+     - -0.114
+     - 28
+     - +0.119
+     - 28
+   * - ``u_fft.u_twiddle`` multiplier (to ``slice_re`` / ``low_re``)
+     - -0.080
+     - 78
+     - +0.040
+     - 61
+   * - ``u_fft.u_twiddle8.operand_im`` to ``low_im[20]``
+     - -0.006
+     - 25
+     - +0.169
+     - 21
+   * - ``u_fft.input_re[0]`` to ``u_fft.u_stage1.delay_re[0][14]``
+     - ..
+     - ..
+     - +0.217
+     - 538
 
-The twiddle multiplier's worst path, which failed in 1.0 with 444 um
-after 0.415 ns of inverters and wire, now has 20 um as its longest net and
-+0.181 ns. The picture of the placed FFT is ``fft_units.png``
+The radix-8 twiddle multiplier's worst path, which failed in release 1.0
+behind 0.415 ns of inverters and wire over a 444 um net, now spans at most
+25 um.
+
+The picture of the placed FFT is ``fft_units.png``
 (``make fft-picture``).
