@@ -109,6 +109,9 @@ set clock_gate_cell     sky130_fd_sc_hd__sdlclkp_4
 # leaf buffer (late) or gets a delay buffer of the best size (early).
 set cts_rc_rules        [expr {[info exists ::env(RC_RULES_MAX)] ? $::env(RC_RULES_MAX) : ""}]
 set sram_clock_limit    0.080
+# A register leaf whose earliest register lies further than this before
+# the register mean gets a delay buffer ahead of it.
+set leaf_early_limit    0.080
 set sram_delay_cells    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
                          sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 
