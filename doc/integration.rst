@@ -105,10 +105,8 @@ Base, in ``final/``                         Revision, in ``eco/``               
 ==========================================  ==========================================  ================================================
 
 The revision keeps the base's floorplan, pins, macros, grid and clock
-tree, so its LEF abstract is the base's. The 90 MHz revision is not
-signed off: it misses 11.111 ns on one path (see the README's status), so
-its views describe a block that meets 86 MHz and misses 90 MHz by that
-figure.
+tree, so its LEF abstract is the base's. Both revisions are signed off
+at their own periods (see the README's status).
 
 The ``clk_core`` insertion delay inside the block is about 5.0 ns at
 ss_100C_1v60 and 1.8 ns at ff_n40C_1v95 (run R07). The timing models carry

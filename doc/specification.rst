@@ -215,9 +215,9 @@ shorter period. Synthesized at 11.627 ns, the adders of the twiddle
 multipliers, butterflies and cross-power products came out as ripple
 chains that just met the base period, and the revision's last miss (run
 R08) was such a chain, which no timing ECO may rebuild. Synthesized for
-11.111 ns, the routed base reads +0.340 ns at 11.627 ns and -0.176 ns at
-11.111 ns on the flow's extraction (run R10), and ECO round 1 closes the
-revision.
+11.111 ns, the routed base reads +0.504 ns at 11.627 ns and -0.012 ns at
+11.111 ns on the flow's extraction, and ECO round 1 closes the revision
+with 7 cells resized (runs R10 and R11).
 
 A full adder takes about 1.2 ns at the slow corner, so every multiplier of
 the engine, the cross-power and the warp is split into at least three
@@ -319,12 +319,18 @@ Macro halo                  10 um
 ==========================  ==========================
 
 The base netlist of run R07, synthesized at the block's own 11.627 ns,
-starts at 45.94% on this outline, above the 45.5% below which the outline
-would be derived again, so the outline stays as frozen.
+started at 45.94% on this outline, and the netlist of release 1.1,
+synthesized at 11.111 ns, starts at 45.93% (run R10); both lie above the
+45.5% below which the outline would be derived again, so the outline
+stays as frozen.
 
 ``clk_core`` enters on the west edge and is buffered to a trunk along
 channels 1 and 2, with a clock gate for each unit. Every clock gate takes
-the strongest size, ``sdlclkp_4``, before the tree is built (run R07). The SRAM clock pins hang
+the strongest size, ``sdlclkp_4``, before the tree is built (run R07).
+A register leaf whose earliest register lies more than 0.080 ns before
+the register mean, on estimates with the slow extraction rules, gets a
+delay buffer at its input (7 leaves in the south band, run R11), so that
+the sink spread stays inside the tree target of 0.300 ns once extracted. The SRAM clock pins hang
 on the register tree. ``clk_apb`` drives a small tree near the registers.
 
 7. Test
@@ -368,7 +374,8 @@ Total                  32,474    6,800
 =====================  ========  =========
 
 Layout adds taps, port buffers, the clock tree and timing repair, which
-bring the routed base of run R07 to 48,591 cells.
+brought the routed base of run R07 to 48,591 cells and bring that of run
+R11 to 46,627 instances without fill, taps and decaps.
 
 9. RTL freeze
 =============

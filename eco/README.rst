@@ -10,8 +10,8 @@ Orthite-HDR 90 MHz timing revision
 ===========
 
 The base block is signed off at 86 MHz (``clk_core`` at 11.627 ns), and
-every stage of the base, synthesis included, times ``clk_core`` at that
-period. The 90 MHz revision runs ``clk_core`` at 11.111 ns with the same
+every layout stage of the base times ``clk_core`` at that period;
+synthesis times the revision's 11.111 ns (specification, section 5). The 90 MHz revision runs ``clk_core`` at 11.111 ns with the same
 setup uncertainty of 0.349 ns, and is made by timing ECO rounds on the
 routed base. The RTL, the netlist function, the floorplan, the macros, the
 pins, the power grid and the clock tree are those of the base. A round may
@@ -57,20 +57,18 @@ record in ``runs/``.
 =======  ==================================  ==========  =====================  =================
 Round    Moves                               Touched     Setup at 11.111 ns     Kept
 =======  ==================================  ==========  =====================  =================
-1        sizing and buffering, registers     22 of       -0.217 to -0.182 ns    yes, the revision
-         and clock tree held                 48,601      (flow), -0.109 ns
-                                                         (sign-off)
-2        round 1, and register sizing, like  0           no gain                stopped
-         pins, gate and register copies,
-         area priced low
-3        round 2, and legal moves along      0           no gain                stopped
-         late paths
+1        sizing and buffering, registers     7 of        -0.012 to +0.044 ns    yes, the revision
+         and clock tree held                 46,627      (flow), see R11 for
+                                             (0.015%)    sign-off
 =======  ==================================  ==========  =====================  =================
 
-All three rounds are recorded in ``runs/r08_eco_rounds.rst``. The
-revision misses 11.111 ns on one ripple-carry chain of the FFT's
-radix-8 twiddle multiplier, which no allowed move shortens; the item
-stands open in ``signoff/pending``.
+Release 1.1 rebuilt the base (synthesis for 11.111 ns, the FFT placed
+along its data flow; ``runs/r10_fft_placement.rst``), and round 1 on it
+closes 11.111 ns (``runs/r11_release.rst``). Rounds 2 and 3 were not run
+on this base. On release 1.0's base, round 1 resized 22 of 48,601
+instances and left the revision 0.109 ns short on a ripple carry of the
+radix-8 twiddle multiplier, and rounds 2 and 3 changed no cell
+(``runs/r08_eco_rounds.rst``).
 
 3. Targets
 ==========

@@ -226,6 +226,39 @@ no longer crosses a row inside itself; the row reader still spans the
 middle row, and its worst setup slack at 11.111 ns is +0.260 ns
 (extracted by the flow).
 
+Five worst setup paths of ``clk_core`` at global route of trial 17b, on
+global-route estimates at ss_100C_1v60, with the half-perimeter of the
+longest net on each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 58 14
+
+   * - 11.627 ns
+     - 11.111 ns
+     - Path
+     - Longest net, um
+   * - +0.452
+     - -0.059
+     - ``u_warp_blend.gather_s10[0]`` to ``u_warp_blend.diff_cross[12]``
+     - 23
+   * - +0.503
+     - -0.011
+     - ``u_cross_power.c_minus_d_s2[10]`` to ``u_cross_power.k3_part_s3[1][23]``
+     - 64
+   * - +0.503
+     - +0.007
+     - ``u_core_reset_sync.sync_stage2`` to ``u_cross_clock_gate.u_icg/GATE``
+     - 493
+   * - +0.517
+     - +0.006
+     - ``u_cross_power.c_minus_d_s2[10]`` to ``u_cross_power.k3_part_s3[1][24]``
+     - 64
+   * - +0.523
+     - +0.007
+     - ``u_fft.u_twiddle.slice_re[1][1]`` to ``u_fft.u_twiddle.low_re[25]``
+     - 54
+
 Worst setup paths at 11.111 ns, extracted by the flow at ss_100C_1v60,
 of the routed base and of the revision after ECO round 1 (slack in ns,
 longest net on the path in um, half-perimeter):
@@ -269,6 +302,10 @@ longest net on the path in um, half-perimeter):
      - ..
      - +0.217
      - 538
+
+These figures are those of trial 17b as routed in this run. The clock
+tree change of run R11 (delay buffers on early register leaves) moved
+them; the release's figures are in R11.
 
 The radix-8 twiddle multiplier's worst path, which failed in release 1.0
 behind 0.415 ns of inverters and wire over a 444 um net, now spans at most
