@@ -6,7 +6,85 @@
 Orthite-HDR release notes
 =========================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 signs off both revisions: the 86 MHz base and the 90 MHz
+revision made from it by one timing ECO round. Both are rebuilt from a
+clean checkout by ``make signoff``, which runs every stage to GDS and
+views, the whole sign-off of both and every own check. The figures below
+come from that run, run R11, made with ``--release`` at commit
+``63db88a`` after a ``--record`` run.
+
+1.1 Changes from release 1.0
+----------------------------
+
+- Synthesis times ``clk_core`` at the revision's 11.111 ns, so that the
+  adders of the butterflies, twiddle multipliers and cross-power products
+  are built for the revision; every layout stage of the base still times
+  11.627 ns and repairs against no shorter period. Release 1.0's revision
+  missed 11.111 ns on such an adder, a ripple carry that synthesis at
+  11.627 ns chose (runs R08, R10). The netlist has 32,464 cells
+  (32,717 in 1.0).
+- The FFT is placed along its data flow: its whole pipeline, from the
+  input registers through both twiddle rotators to the output registers,
+  lies between the south and middle macro rows. After global placement
+  every cell of the pipeline that stands beyond a macro row from its
+  loads moves to them, and the placement stage lists row crossings and
+  stops on one inside the FFT pipeline after logic
+  (``flow/crossings.tcl``). Placement regions were tried fourteen ways and
+  none routed (run R10).
+- The clock tree gives its earliest register leaves a delay buffer, which
+  keeps the sink spread at 0.275 ns against the 0.300 ns target (run
+  R11).
+- Global route routes again from scratch once where the incremental route
+  leaves overflow.
+- The verification report places surviving mutant 110 in the transpose
+  unit's clock-gate control, where the sign-off names it.
+
+Outline, macros, pins, grid, RTL, constraints and testbench are those of
+release 1.0.
+
+1.2 Verdicts
+------------
+
+The sign-off command gave these verdicts in run R11::
+
+    SIGNOFF PASS orthite_hdr: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+    SIGNOFF PASS orthite_hdr_eco: 31 passed; not applicable: rebuilt, levels,
+    faults
+
+Every own check passed on both layouts (``runs/r11_release.rst``).
+
+1.3 The 90 MHz revision
+-----------------------
+
+ECO round 1 at 11.111 ns resized 7 of the base's 46,627 instances
+(0.015%; fill, tap and decap cells left out) and added, removed or moved
+none. It is proved equivalent to the base (``make eco-eq``), and the
+sign-off's ``frozen`` check and the own grid and macro check find the
+logic, clock tree, pins, outline, grid and macros unchanged. Setup slack
+is +0.151 ns at 11.111 ns and hold slack +0.129 ns at ff_n40C_1v95; the
+base has +0.637 ns at 11.627 ns and +0.129 ns.
+
+1.4 Open items
+--------------
+
+- Estimates: the SRAM read paths, and with them the setup and hold
+  figures, rest on the macro's typical view; power and drop rest on 5 mW
+  per SRAM.
+- Mutants 26, 102, 103, 104 and 110 survive; each is listed with its
+  reason in ``doc/verification.rst``.
+- The parabolic shift fit has an rms error of 0.103 px at FFT_WIDTH 16,
+  not better than 1/8 px on 24% of axes (``doc/arithmetic.rst``).
+- The FFT's one row crossing lies on the engine's input select and block
+  shift, ahead of its input registers; the RTL has no register between
+  them, so that wire starts at logic. The row reader still spans the
+  middle macro row (``build/orthite_hdr/place/crossings.txt``).
+
+2. Release 1.0
 ==============
 
 Release 1.0 is the 86 MHz base block, signed off, with the 90 MHz timing
@@ -15,7 +93,7 @@ rebuilt from a clean checkout by ``make signoff``, which runs every stage
 to GDS and views, the whole sign-off of both and every own check. The
 figures below come from that run, run R09, made at commit ``2cf7376``.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 - RTL of the block (``rtl/``), frozen at commit ``bf84edc``, with the
@@ -32,7 +110,7 @@ figures below come from that run, run R09, made at commit ``2cf7376``.
 - The pin order (``flow/pin_order.csv``), given as a table in the
   integration notes, section 7.
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 The sign-off command gave these verdicts in run R09::
@@ -46,7 +124,7 @@ The sign-off command gave these verdicts in run R09::
 Every own check passed on both layouts (``runs/r09_release.rst``). The
 base is signed off; the revision is not.
 
-1.3 The 90 MHz revision
+2.3 The 90 MHz revision
 -----------------------
 
 The revision is made by one ECO round on the routed base: 22 instances
@@ -57,7 +135,7 @@ the own grid and macro check find the logic, clock tree, pins, outline,
 grid and macros unchanged. Two further rounds, with register sizing,
 like-pin swaps, copies and legal moves, changed no cell and were stopped.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - ``orthite_hdr_eco:slack``: the 90 MHz revision misses 11.111 ns by

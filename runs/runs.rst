@@ -116,3 +116,23 @@ without fill and taps.
      - 0
      - 492,908
      - ``r09_release.rst``
+   * - R10
+     - global route (18 placement trials), routed (4)
+     - 11.627 / 11.111
+     - +0.340 / -0.176 (flow, kept trial)
+     - 0 / -1.135 (flow)
+     - ..
+     - 0 kept; 4 to 14,766 with regions
+     - ..
+     - ..
+     - ``r10_fft_placement.rst``
+   * - R11
+     - release run, clean checkout (both PASS)
+     - 11.627 / 11.111
+     - +0.637 / +0.151
+     - 0 / 0
+     - +0.129
+     - 0
+     - 0
+     - 485,439
+     - ``r11_release.rst``
