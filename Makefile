@@ -59,7 +59,7 @@ CLOCK_GATE   := sky130_fd_sc_hd__sdlclkp_1
 # enable flops are left to the scan swap, which starts from plain flops.
 # and2_0 is left out because its implant lies 0.16 um from the cell edge,
 # which breaks npc.2 beside several neighbours (sign-off run S1).
-DONT_USE := *__probe_* *__lpflow_* *__macro_sparecell \
+DONT_USE := *__probe* *__lpflow_* *__macro_sparecell \
             *__dlygate* *__dlymetal* *__clkdlybuf* \
             *__dlx* *__dlr* *__dlclkp* \
             *__sdf* *__sedf* *__edf* *__dfbb* \

@@ -242,7 +242,9 @@ The outline, the macro rows and the grid are derived from the synthesized
 netlist by ``flow/floorplan.tcl`` and ``flow/pdn.tcl``.
 
 The macros stand in three rows placed from the data flow, in orientations
-N, FN, S and FS only, never turned by 90 degrees.
+N, FN, S and FS only, never turned by 90 degrees. The following table
+gives the rows and the logic between them as the released layout places
+it (run R10 records how the FFT came to its channel).
 
 ==============  ===================================================  =========================
 Row             Contents                                             Ports face
@@ -250,18 +252,18 @@ Row             Contents                                             Ports face
 South band      input, warp and blend, output and status logic,      ..
                 registers in the west end
 Row 1           the four short-exposure buffers                      port 0 south, port 1 north
-Channel 1       row reader                                           ..
+Channel 1       the whole FFT pipeline (input registers, five        ..
+                butterfly stages, both twiddle rotators, output
+                registers), the peak unit and the west part of the
+                row reader
 Row 2           u_pix_long_a, u_transpose_0, u_transpose_1,          transpose port 1 north
                 u_pix_long_b
-Channel 2       FFT engine                                           ..
+Channel 2       the cross-power unit with its reciprocal table, the  ..
+                transpose control and the east part of the row
+                reader; the cross-power unit reaches north beside
+                u_spectra_1
 Row 3           u_spectra_0, u_spectra_1 near the centre, N          port 0 south, port 1 north
-North band      cross-power, reciprocal table, peak                  ..
 ==============  ===================================================  =========================
-
-The channel contents above are the plan's. In the layout of release 1.1
-(run R10) channel 1 holds the whole FFT pipeline beside the peak unit and
-part of the row reader, and channel 2 the cross-power unit, the transpose
-control and the rest of the row reader.
 
 The FFT pipeline lies in channel 1, from its input registers through the
 five butterfly stages and both twiddle rotators to its output registers,

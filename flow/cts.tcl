@@ -4,6 +4,7 @@
 
 source flow/corners.tcl
 source flow/summary.tcl
+source flow/clock_leaves.tcl
 
 set results $::env(RESULTS)
 
@@ -92,31 +93,52 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock gates resized to $clock_gate_cell: $resized_gates"
+
+# The regional tree copies each unit clock gate into the regions of its
+# registers before the tree builder runs (flow/clock_regions.tcl). The
+# designed tree is built level by level by flow/clock_tree.tcl.
+if {$::env(CLOCK_TREE) eq "regional"} {
+    source flow/clock_regions.tcl
+    clone_unit_gates $unit_gate_patterns $region_registers
+    if {$regional_trunk} {
+        build_root_and_centre $regional_root_buffer
+    }
+} elseif {$::env(CLOCK_TREE) eq "designed"} {
+    source flow/clock_tree.tcl
+    build_designed_tree
+}
 detailed_placement
 
-clock_tree_synthesis \
-    -root_buf  $cts_root_buffer \
-    -buf_list  $cts_buffers \
-    -max_skew  $cts_max_skew \
-    -clone_clock_gates
+if {$::env(CLOCK_TREE) eq "designed"} {
+    # The designed tree stands as built. clk_apb, 183 registers beside
+    # the APB pins, gets the tree builder's.
+    clock_tree_synthesis \
+        -clk_nets  [get_nets -of_objects [get_ports clk_apb]] \
+        -root_buf  $cts_root_buffer \
+        -buf_list  $cts_buffers \
+        -max_skew  $cts_max_skew
+    set_propagated_clock [all_clocks]
+    # Early regions are delayed at their drivers.
+    set_extraction_rules_file $cts_rc_rules
+    balance_regions $balance_limit $sram_delay_cells
+} elseif {$::env(CLOCK_TREE) eq "regional"} {
+    clock_tree_synthesis \
+        -root_buf  $regional_root_buffer \
+        -buf_list  $regional_buffers \
+        -max_skew  $regional_max_skew \
+        {*}$regional_cts_options
+    {*}$regional_repair
+} else {
+    clock_tree_synthesis \
+        -root_buf  $cts_root_buffer \
+        -buf_list  $cts_buffers \
+        -max_skew  $cts_max_skew \
+        -clone_clock_gates
+}
 
 # ------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------
-
-# Mean slow arrival at the register clock pins of clk_core
-proc register_mean {} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-        set inst [$pin instance]
-        if {[get_property $inst is_macro]} continue
-        if {[string match *__sdlclkp_* [get_property [get_property $inst liberty_cell] name]]} continue
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    expr {$total / $count}
-}
 
 proc pin_offset {name} {
     estimate_parasitics -placement
@@ -179,65 +201,8 @@ foreach name $sram_pins {
 # Early register leaves
 # ------------------------------------------------------------------
 
-# The leaves nearest the clock pin, in the south band, arrive first: in
-# run R11 the registers of clk_core spread over 0.310 ns at ss once
-# extracted, against the tree target of 0.300 ns, from u_output's leaves
-# 0.132 ns before the register mean to the row reader's gated leaves
-# 0.178 ns after it. A leaf buffer whose earliest register lies more than
-# leaf_early_limit before the mean gets a delay buffer at its input, of
-# the size that brings the leaf's registers nearest the mean. Only the
-# registers of clk_core count.
-proc leaf_offsets {leaf} {
-    global register_mean_now
-    set offsets {}
-    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-        if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
-        set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {![dict exists $::core_clock_pins $name]} continue
-        set pin [get_pins $name]
-        lappend offsets [expr {[get_property $pin arrival_max_rise] - $register_mean_now}]
-    }
-    return $offsets
-}
-
-# Register clock pins of clk_core, as the register mean counts them
-set core_clock_pins {}
-foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-    dict set core_clock_pins [get_full_name $pin] 1
-}
-estimate_parasitics -placement
-set register_mean_now [register_mean]
-set leaf_count 0
-foreach leaf [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
-    set offsets [leaf_offsets $leaf]
-    if {[llength $offsets] == 0 || [tcl::mathfunc::min {*}$offsets] >= -$leaf_early_limit} continue
-    set before [tcl::mathfunc::min {*}$offsets]
-    lassign [$leaf getLocation] x y
-    set buffer [insert_buffer -buffer_cell [lindex $sram_delay_cells end] -load_pins [get_pins [$leaf getName]/A] \
-                    -buffer_name leaf_clock_delay_$leaf_count -net_name leaf_clock_delay_net_$leaf_count \
-                    -location [list [expr {$x * $um}] [expr {$y * $um}]]]
-    incr leaf_count
-    set best_cell {}
-    set best_mean 1e9
-    foreach cell $sram_delay_cells {
-        $buffer swapMaster [[ord::get_db] findMaster $cell]
-        estimate_parasitics -placement
-        set trial [leaf_offsets $leaf]
-        set mean [expr {[tcl::mathop::+ {*}$trial] / [llength $trial]}]
-        if {abs($mean) < abs($best_mean)} {
-            set best_cell $cell
-            set best_mean $mean
-        }
-    }
-    $buffer swapMaster [[ord::get_db] findMaster $best_cell]
-    puts [format "register leaf %-28s earliest %+.3f ns, delay buffer %s, leaf mean %+.3f ns" \
-        [$leaf getName] $before $best_cell $best_mean]
-}
-puts "register leaves delayed: $leaf_count"
+set early_limit [expr {$::env(CLOCK_TREE) eq "regional" ? $regional_leaf_early_limit : $leaf_early_limit}]
+delay_early_leaves $early_limit $sram_delay_cells -placement leaf_clock_delay
 
 # Timing repair goes back to the plain estimates of the other stages.
 set_estimate_model openroad

@@ -4,6 +4,8 @@
 
 include tools/layout.mk
 
+
+.PHONY: tree-report tree-picture
 .PHONY: floorplan pdn place check-floorplan picture fft-picture cts grt route final gds views eco-views route-pictures
 
 # ------------------------------------------------------------------
@@ -29,6 +31,11 @@ FLOW_FILES := flow/settings.tcl flow/open.tcl flow/flow.mk tools/layout.mk
 # margin of flow/settings.tcl on top. Synthesis times the 90 MHz period
 # (Makefile). The reports give the base and the 90 MHz periods.
 LAYOUT_PERIOD  ?= 11.627
+
+# Clock tree of clk_core: the tree builder's over the whole clock
+# (builder, release 1.1); unit clock gates copied by region first
+# (regional); or the designed tree of flow/clock_tree.tcl (designed).
+CLOCK_TREE ?= builder
 REPORT_PERIODS := 11.627 11.111
 
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_RUN_LEF) $(SRAM_RUN_LEF)
@@ -185,11 +192,32 @@ ROUTE_FILES = flow/corners.tcl flow/summary.tcl $(FLOW_FILES)
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sha256: FORCE $(PLACE_DIR)/placed.odb
-	@python3 scripts/stamp.py $@ $(PLACE_DIR)/placed.odb $(FUNC_SDC) flow/cts.tcl $(ROUTE_FILES) \
-	    $(FAST_LIB) $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre -- LAYOUT_PERIOD=$(LAYOUT_PERIOD)
+	@python3 scripts/stamp.py $@ $(PLACE_DIR)/placed.odb $(FUNC_SDC) flow/cts.tcl flow/clock_leaves.tcl flow/clock_regions.tcl flow/clock_tree.tcl $(ROUTE_FILES) \
+	    $(FAST_LIB) $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre -- LAYOUT_PERIOD=$(LAYOUT_PERIOD) CLOCK_TREE=$(CLOCK_TREE)
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
-	$(CORNER_ENV) $(RC_RULES_ENV) INPUT_DB=$(PLACE_DIR)/placed.odb $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+	$(CORNER_ENV) $(RC_RULES_ENV) CLOCK_TREE=$(CLOCK_TREE) INPUT_DB=$(PLACE_DIR)/placed.odb $(LAYOUT) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+# Structure of the clk_core tree by level, with its cells and sinks by
+# kind for the power tables: after the tree on the placement estimates,
+# and on the final extraction.
+TREE_REPORT = $(CORNER_ENV) CLK_CORE_PERIOD=$(LAYOUT_PERIOD) $(LAYOUT) flow/tree_report.tcl
+
+$(CTS_DIR)/tree.txt: $(CTS_DIR)/cts.odb flow/tree_report.tcl
+	INPUT_DB=$< REPORT=$@ CELLS=$(@D)/tree_cells.tsv $(TREE_REPORT) > $(@D)/tree.log 2>&1 || (tail $(@D)/tree.log; false)
+
+$(FINAL_DIR)/tree.txt: $(FINAL_DIR)/final.odb flow/tree_report.tcl
+	INPUT_DB=$< SPEF_SLOW=$(@D)/final_slow.spef SPEF_FAST=$(@D)/final_fast.spef REPORT=$@ CELLS=$(@D)/tree_cells.tsv \
+	    $(TREE_REPORT) > $(@D)/tree.log 2>&1 || (tail $(@D)/tree.log; false)
+
+tree-report: $(FINAL_DIR)/tree.txt
+
+# The tree over the macros, levels in colours
+tree-picture: $(FINAL_DIR)/tree.png
+
+$(FINAL_DIR)/tree.png: $(FINAL_DIR)/tree.txt scripts/tree_picture.py scripts/unit_picture.py
+	python3 scripts/tree_picture.py --def $(FINAL_DIR)/final.def --lef $(SRAM_RUN_LEF) \
+	    --cells $(FINAL_DIR)/tree_cells.tsv --out $@ --title 'orthite_hdr, clk_core tree'
 
 # ------------------------------------------------------------------
 # Global route
@@ -198,11 +226,12 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 grt: $(GRT_DIR)/grt.odb
 
 $(GRT_DIR)/inputs.sha256: FORCE $(CTS_DIR)/cts.odb
-	@python3 scripts/stamp.py $@ $(CTS_DIR)/cts.odb $(FUNC_SDC) flow/global_route.tcl $(ROUTE_FILES) \
-	    $(FAST_LIB) $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre -- LAYOUT_PERIOD=$(LAYOUT_PERIOD)
+	@python3 scripts/stamp.py $@ $(CTS_DIR)/cts.odb $(FUNC_SDC) flow/global_route.tcl flow/clock_leaves.tcl \
+	    flow/clock_regions.tcl $(ROUTE_FILES) $(FAST_LIB) $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+	    -- LAYOUT_PERIOD=$(LAYOUT_PERIOD) CLOCK_TREE=$(CLOCK_TREE)
 
 $(GRT_DIR)/grt.odb: $(GRT_DIR)/inputs.sha256
-	$(CORNER_ENV) $(RC_RULES_ENV) INPUT_DB=$(CTS_DIR)/cts.odb $(LAYOUT) flow/global_route.tcl 2>&1 | tee $(@D)/grt.log
+	$(CORNER_ENV) $(RC_RULES_ENV) CLOCK_TREE=$(CLOCK_TREE) INPUT_DB=$(CTS_DIR)/cts.odb $(LAYOUT) flow/global_route.tcl 2>&1 | tee $(@D)/grt.log
 
 # ------------------------------------------------------------------
 # Detailed route
@@ -211,11 +240,12 @@ $(GRT_DIR)/grt.odb: $(GRT_DIR)/inputs.sha256
 route: $(ROUTE_DIR)/route.odb
 
 $(ROUTE_DIR)/inputs.sha256: FORCE $(GRT_DIR)/grt.odb
-	@python3 scripts/stamp.py $@ $(GRT_DIR)/grt.odb $(FUNC_SDC) flow/detailed_route.tcl \
-	    $(ROUTE_FILES) $(FAST_LIB) -- LAYOUT_PERIOD=$(LAYOUT_PERIOD)
+	@python3 scripts/stamp.py $@ $(GRT_DIR)/grt.odb $(FUNC_SDC) flow/detailed_route.tcl flow/clock_balance.tcl \
+	    flow/clock_leaves.tcl $(ROUTE_FILES) $(FAST_LIB) $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+	    -- LAYOUT_PERIOD=$(LAYOUT_PERIOD)
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
-	$(CORNER_ENV) INPUT_DB=$(GRT_DIR)/grt.odb $(LAYOUT_ROUTE) flow/detailed_route.tcl 2>&1 | tee $(@D)/route.log
+	$(CORNER_ENV) $(RC_RULES_ENV) INPUT_DB=$(GRT_DIR)/grt.odb $(LAYOUT_ROUTE) flow/detailed_route.tcl 2>&1 | tee $(@D)/route.log
 
 # ------------------------------------------------------------------
 # Finish

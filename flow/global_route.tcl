@@ -39,6 +39,14 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 global_route -start_incremental
 set_extraction_rules_file $cts_rc_rules
 estimate_parasitics -global_routing
+
+# The regional tree's leaves are balanced once more on global routes,
+# which read the tree's wires closer to extraction than placement does.
+if {$::env(CLOCK_TREE) eq "regional"} {
+    source flow/clock_leaves.tcl
+    source flow/clock_regions.tcl
+    delay_early_leaves $regional_route_early_limit $sram_delay_cells -global_routing leaf_route_delay 1
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_design

@@ -69,8 +69,10 @@ set supply_volts        1.60
 # Placement
 # ------------------------------------------------------------------
 
-# and2_0 breaks npc.2 beside several neighbours, so repair never picks it
-set dont_use_cells      {*__probe_* *__lpflow_* *__macro_sparecell *__dlx* *__dlr* *__dlclkp* *__and2_0}
+# and2_0 breaks npc.2 beside several neighbours, so repair never picks it.
+# The probe cells (probe_p, probec_p) carry supply pins up to met5, which
+# the rails do not reach.
+set dont_use_cells      {*__probe* *__lpflow_* *__macro_sparecell *__dlx* *__dlr* *__dlclkp* *__and2_0}
 
 set signal_layers       met1-met4
 set clock_layers        met3-met4
@@ -112,6 +114,10 @@ set sram_clock_limit    0.080
 # A register leaf whose earliest register lies further than this before
 # the register mean gets a delay buffer ahead of it.
 set leaf_early_limit    0.080
+# After detailed routing, a leaf whose earliest register, or an SRAM
+# clock pin that, arrives more than this before the register mean on the
+# slow extraction gets a delay buffer (flow/clock_balance.tcl).
+set sink_routed_limit   0.100
 set sram_delay_cells    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
                          sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 

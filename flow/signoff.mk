@@ -4,7 +4,7 @@
 
 include tools/checks.mk
 
-.PHONY: ci ci-signoff model-test eq-place signoff own-checks check-scan check-xcheck check-clocks check-targets
+.PHONY: power-tables ci ci-signoff model-test eq-place signoff own-checks check-scan check-xcheck check-clocks check-targets
 
 # ------------------------------------------------------------------
 # Layout under check
@@ -189,6 +189,7 @@ signoff:
 	$(SUBMAKE) -k own-checks CHECK_DEF=$(FINAL_DEF) || true
 	$(SUBMAKE) -k own-checks CHECK_DEF=$(BUILD)/eco/eco.def CHECK_DIR=$(ECO_CHECK_DIR) || true
 	$(SUBMAKE) eco-check-grid || true
+	$(SUBMAKE) power-tables || true
 	@echo; \
 	failed=0; \
 	for result in $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result) $(ECO_CHECK_DIR)/$(result)) \
@@ -206,3 +207,18 @@ signoff:
 	    esac; \
 	done; \
 	exit $$failed
+
+# ------------------------------------------------------------------
+# Power tables
+# ------------------------------------------------------------------
+
+# Workload power of both revisions by kind of cell and by unit, from the
+# sign-off's power check and the tree report of the base.
+SIGNOFF_DIR := build/signoff/$(DESIGN)
+
+power-tables: $(FINAL_DIR)/tree.txt
+	mkdir -p $(CHECK_DIR) $(ECO_CHECK_DIR)
+	python3 scripts/power_table.py $(SIGNOFF_DIR)/power/instances.tsv $(FINAL_DIR)/tree_cells.tsv \
+	    $(SIGNOFF_DIR)/report.json $(CHECK_DIR)/power.rst "Workload power of the base, 86 MHz"
+	python3 scripts/power_table.py $(ECO_DIR)/signoff/power/instances.tsv $(FINAL_DIR)/tree_cells.tsv \
+	    $(ECO_DIR)/signoff/report.json $(ECO_CHECK_DIR)/power.rst "Workload power of the revision, 90 MHz"
