@@ -95,39 +95,21 @@ foreach inst [$block getInsts] {
 puts "clock gates resized to $clock_gate_cell: $resized_gates"
 
 # The regional tree copies each unit clock gate into the regions of its
-# registers before the tree builder runs (flow/clock_regions.tcl). The
-# designed tree is built level by level by flow/clock_tree.tcl.
+# registers before the tree builder runs (flow/clock_regions.tcl), and
+# builds with buf cells, which take some 0.05 ns less than clkbuf cells
+# at each level at ss (run R13). The builder tree of release 1.1 stays
+# as CLOCK_TREE=builder.
 if {$::env(CLOCK_TREE) eq "regional"} {
     source flow/clock_regions.tcl
     clone_unit_gates $unit_gate_patterns $region_registers
-    if {$regional_trunk} {
-        build_root_and_centre $regional_root_buffer
-    }
-} elseif {$::env(CLOCK_TREE) eq "designed"} {
-    source flow/clock_tree.tcl
-    build_designed_tree
 }
 detailed_placement
 
-if {$::env(CLOCK_TREE) eq "designed"} {
-    # The designed tree stands as built. clk_apb, 183 registers beside
-    # the APB pins, gets the tree builder's.
-    clock_tree_synthesis \
-        -clk_nets  [get_nets -of_objects [get_ports clk_apb]] \
-        -root_buf  $cts_root_buffer \
-        -buf_list  $cts_buffers \
-        -max_skew  $cts_max_skew
-    set_propagated_clock [all_clocks]
-    # Early regions are delayed at their drivers.
-    set_extraction_rules_file $cts_rc_rules
-    balance_regions $balance_limit $sram_delay_cells
-} elseif {$::env(CLOCK_TREE) eq "regional"} {
+if {$::env(CLOCK_TREE) eq "regional"} {
     clock_tree_synthesis \
         -root_buf  $regional_root_buffer \
         -buf_list  $regional_buffers \
-        -max_skew  $regional_max_skew \
-        {*}$regional_cts_options
-    {*}$regional_repair
+        -max_skew  $cts_max_skew
 } else {
     clock_tree_synthesis \
         -root_buf  $cts_root_buffer \

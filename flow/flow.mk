@@ -32,10 +32,10 @@ FLOW_FILES := flow/settings.tcl flow/open.tcl flow/flow.mk tools/layout.mk
 # (Makefile). The reports give the base and the 90 MHz periods.
 LAYOUT_PERIOD  ?= 11.627
 
-# Clock tree of clk_core: the tree builder's over the whole clock
-# (builder, release 1.1); unit clock gates copied by region first
-# (regional); or the designed tree of flow/clock_tree.tcl (designed).
-CLOCK_TREE ?= builder
+# Clock tree of clk_core: unit clock gates copied by region before the
+# tree builder runs (regional, release 1.2), or the builder's over the
+# whole clock (builder, release 1.1).
+CLOCK_TREE ?= regional
 REPORT_PERIODS := 11.627 11.111
 
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_RUN_LEF) $(SRAM_RUN_LEF)
@@ -192,7 +192,7 @@ ROUTE_FILES = flow/corners.tcl flow/summary.tcl $(FLOW_FILES)
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sha256: FORCE $(PLACE_DIR)/placed.odb
-	@python3 scripts/stamp.py $@ $(PLACE_DIR)/placed.odb $(FUNC_SDC) flow/cts.tcl flow/clock_leaves.tcl flow/clock_regions.tcl flow/clock_tree.tcl $(ROUTE_FILES) \
+	@python3 scripts/stamp.py $@ $(PLACE_DIR)/placed.odb $(FUNC_SDC) flow/cts.tcl flow/clock_leaves.tcl flow/clock_regions.tcl $(ROUTE_FILES) \
 	    $(FAST_LIB) $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre -- LAYOUT_PERIOD=$(LAYOUT_PERIOD) CLOCK_TREE=$(CLOCK_TREE)
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256

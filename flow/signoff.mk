@@ -4,7 +4,7 @@
 
 include tools/checks.mk
 
-.PHONY: power-tables ci ci-signoff model-test eq-place signoff own-checks check-scan check-xcheck check-clocks check-targets
+.PHONY: power-tables check-release-targets ci ci-signoff model-test eq-place signoff own-checks check-scan check-xcheck check-clocks check-targets
 
 # ------------------------------------------------------------------
 # Layout under check
@@ -190,10 +190,12 @@ signoff:
 	$(SUBMAKE) -k own-checks CHECK_DEF=$(BUILD)/eco/eco.def CHECK_DIR=$(ECO_CHECK_DIR) || true
 	$(SUBMAKE) eco-check-grid || true
 	$(SUBMAKE) power-tables || true
+	rm -f $(CHECK_DIR)/release_targets.txt
+	$(SUBMAKE) check-release-targets || true
 	@echo; \
 	failed=0; \
 	for result in $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result) $(ECO_CHECK_DIR)/$(result)) \
-	              $(BUILD)/eco/check_grid; do \
+	              $(BUILD)/eco/check_grid $(CHECK_DIR)/release_targets; do \
 	    if [ -f $$result.txt ]; then echo "own check $$result passed"; \
 	    else echo "own check $$result FAILED"; failed=1; fi; \
 	done; \
@@ -222,3 +224,13 @@ power-tables: $(FINAL_DIR)/tree.txt
 	    $(SIGNOFF_DIR)/report.json $(CHECK_DIR)/power.rst "Workload power of the base, 86 MHz"
 	python3 scripts/power_table.py $(ECO_DIR)/signoff/power/instances.tsv $(FINAL_DIR)/tree_cells.tsv \
 	    $(ECO_DIR)/signoff/report.json $(ECO_CHECK_DIR)/power.rst "Workload power of the revision, 90 MHz"
+
+# Power and insertion targets of release 1.2, on the sign-off's figures
+check-release-targets: $(CHECK_DIR)/release_targets.txt
+
+$(CHECK_DIR)/release_targets.txt: scripts/check_release_targets.py signoff/pending \
+                                  $(SIGNOFF_DIR)/report.json $(ECO_DIR)/signoff/report.json
+	mkdir -p $(@D)
+	python3 scripts/check_release_targets.py --base $(SIGNOFF_DIR)/report.json \
+	    --revision $(ECO_DIR)/signoff/report.json --pending signoff/pending 2>&1 | tee $@.part
+	mv $@.part $@
