@@ -86,7 +86,11 @@ proc balance_routed_sinks {limit cells rules spef route_args} {
         }
         estimate_parasitics -placement
         set before [mean_of [sink_arrivals $item]]
+        # A leaf's delay stands beside the leaf, an SRAM pin's beside the pin.
         lassign [$inst getLocation] x y
+        if {$kind eq "pin"} {
+            lassign [[$inst findITerm $pin] getAvgXY] ok x y
+        }
         set buffer [insert_buffer -buffer_cell [lindex $cells end] -load_pins [get_pins [$inst getName]/$pin] \
                         -buffer_name routed_clock_delay_$count -net_name routed_clock_delay_net_$count \
                         -location [list [expr {$x * $um}] [expr {$y * $um}]]]

@@ -117,7 +117,7 @@ set leaf_early_limit    0.080
 # After detailed routing, a leaf whose earliest register, or an SRAM
 # clock pin that, arrives more than this before the register mean on the
 # slow extraction gets a delay buffer (flow/clock_balance.tcl).
-set sink_routed_limit   0.100
+set sink_routed_limit   0.080
 set sram_delay_cells    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
                          sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 
