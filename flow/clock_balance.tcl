@@ -12,8 +12,7 @@
 # the leaf's mean, or the pin, nearest the register mean without putting
 # any sink later than the latest register. The change that each size
 # makes is read on placement estimates and added to the extracted
-# arrival. The new cells are legalized with every other cell locked, and
-# only their nets are routed again.
+# arrival.
 
 source flow/clock_leaves.tcl
 
@@ -36,13 +35,11 @@ proc mean_of {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-proc balance_routed_sinks {limit cells rules spef route_args} {
+# Returns the delay buffers added. The slow corner must carry the
+# extraction of the routed wires, and global routing be incremental.
+proc balance_routed_sinks {limit cells} {
     global block um register_mean_now core_clock_pins
 
-    # Extracted arrivals at the slow corner
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
-    read_spef -corner slow $spef
     set core_clock_pins {}
     foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
         dict set core_clock_pins [get_full_name $pin] 1
@@ -73,7 +70,6 @@ proc balance_routed_sinks {limit cells rules spef route_args} {
         [expr {[llength $extracted] / 2}] $register_mean_now [expr {$latest - $register_mean_now}]]
 
     # Delay buffers, sized on estimated changes
-    global_route -start_incremental
     set added {}
     set count 0
     foreach {item arrivals} $extracted {
@@ -130,37 +126,5 @@ proc balance_routed_sinks {limit cells rules spef route_args} {
             $kind [$inst getName]/$pin $earliest $offset [regsub {^sky130_fd_sc_hd__} $best_cell {}] $best_offset]
     }
     puts "routed sinks delayed: [llength $added]"
-
-    # Legalization of the new cells alone
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # Routing of their nets
-    set touched {}
-    foreach inst $added {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            dict set touched [$net getName] $net
-        }
-    }
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental -verbose
-    if {[llength $added]} {
-        detailed_route {*}$route_args
-    }
+    return $added
 }

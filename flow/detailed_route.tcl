@@ -19,16 +19,68 @@ set route_args [list \
     -droute_end_iter         $droute_end_iter]
 detailed_route {*}$route_args
 
-# Early clk_core sinks on the routed wires (flow/clock_balance.tcl)
+# ------------------------------------------------------------------
+# Last repairs on the routed wires
+# ------------------------------------------------------------------
+
+# Early clk_core sinks get delay buffers (flow/clock_balance.tcl), and
+# slew is repaired on the extraction: a net that global routing read
+# under the limit can come out over it once routed (run R14). Only the
+# new and resized cells move, and only their nets are routed again.
+extract_parasitics -ext_model_file $::env(RC_RULES_MAX)
+write_spef $results/route_slow.spef
+read_spef -corner slow $results/route_slow.spef
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
 if {$sink_routed_limit > 0} {
     source flow/clock_balance.tcl
-    balance_routed_sinks $sink_routed_limit $sram_delay_cells $::env(RC_RULES_MAX) \
-        $results/route_slow.spef $route_args
+    balance_routed_sinks $sink_routed_limit $sram_delay_cells
+    read_spef -corner slow $results/route_slow.spef
 }
+repair_design
 
-# ------------------------------------------------------------------
-# Results
-# ------------------------------------------------------------------
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+puts "cells added or resized on the routed wires: [llength $changed]"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -verbose
+if {[llength $changed]} {
+    detailed_route {*}$route_args
+}
 
 write_db  $results/route.odb
 write_def $results/route.def

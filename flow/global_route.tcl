@@ -49,8 +49,36 @@ if {$::env(CLOCK_TREE) eq "regional"} {
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_design
+
+# Setup repair can hang logic straight on an input port's net beside its
+# buffer; such loads get a port buffer again.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set logic {}
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {__(clk)?(buf|inv)_} $master]} {
+            set buffered 1
+        } else {
+            lappend logic [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {!$buffered || ![llength $logic]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins $logic \
+        -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers \
+        -location [list [expr {[$box xMin] * $um}] [expr {[$box yMin] * $um}]]
+    incr port_buffers
+}
+puts "input ports buffered again: $port_buffers"
+
+repair_design -slew_margin $route_slew_margin
 repair_timing -hold  -hold_margin  $hold_margin
+
 detailed_placement
 tee -file $results/overflow.txt \
     [list global_route -end_incremental -verbose]

@@ -129,6 +129,11 @@ set sram_delay_cells    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sk
 # Hold is repaired with margin at the fast corner, because placement
 # parasitics read short against the extracted ones.
 set setup_margin        0.100
+# The last design repair before routing keeps 20% of slew in hand: a
+# 1,390 um net that global routing read under the 0.5 ns limit came out
+# at 0.59 ns once routed (run R14).
+set route_slew_margin   20
+set port_buffer_cell    sky130_fd_sc_hd__buf_1
 set hold_margin         0.150
 
 # ------------------------------------------------------------------
