@@ -83,7 +83,6 @@ module orthite_hdr
     .rst_n           (rst_core_sync_n),
     .clk_apb         (clk_apb),
     .rst_apb_n       (rst_apb_sync_n),
-    .scan_mode       (scan_mode),
     .apb_paddr       (apb_paddr),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
@@ -130,7 +129,6 @@ module orthite_hdr
   orthite_input u_input (
     .clk              (clk_core),
     .rst_n            (rst_core_sync_n),
-    .scan_mode        (scan_mode),
     .pix_valid        (pix_valid),
     .pix_ready        (pix_ready),
     .pix_ref          (pix_ref),
@@ -235,7 +233,6 @@ module orthite_hdr
   ) u_transpose (
     .clk                 (clk_core),
     .rst_n               (rst_core_sync_n),
-    .scan_mode           (scan_mode),
     .win_start           (win_start),
     .win_start_buf       (win_start_buf),
     .tag_a               (tag_a),
@@ -600,7 +597,6 @@ module orthite_hdr
   orthite_output u_output (
     .clk       (clk_core),
     .rst_n     (rst_core_sync_n),
-    .scan_mode (scan_mode),
     .px_valid  (px_valid),
     .px_ready  (px_ready),
     .px_data   (px_data),

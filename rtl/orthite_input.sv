@@ -7,7 +7,6 @@ module orthite_input
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
 
   input  logic        pix_valid,
   output logic        pix_ready,
@@ -120,8 +119,7 @@ module orthite_input
   logic [11:0]   write_ref;
   logic [11:0]   write_alt;
   logic          write_buf;
-  logic [40:0]   start_settings;
-  logic          core_in_reset;
+  tile_tag_t     start_tag;
 
   assign early_first  = beat_valid && beat_first && (state == WINDOW_OPEN);
   assign start_beat   = beat_valid && beat_first && (state == WINDOW_IDLE);
@@ -140,10 +138,7 @@ module orthite_input
   assign write_ref      = write_filler ? 12'd0 : (start_held ? held_ref : beat_ref);
   assign write_alt      = write_filler ? 12'd0 : (start_held ? held_alt : beat_alt);
   assign write_buf      = start_window ? next_buf : ~next_buf;
-  assign start_settings = start_held ? held_settings : beat_settings;
-
-  // Gates of reset registers also open during reset (as in orthite_regs)
-  assign core_in_reset = ~rst_n;
+  assign start_tag      = {start_held ? held_settings : beat_settings, 1'b0, surplus_pending};
 
   always_comb begin
     state_next = state;
@@ -177,11 +172,26 @@ module orthite_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= WINDOW_IDLE;
+      row             <= '0;
+      col             <= '0;
       next_buf        <= BUFFER_A;
       surplus_pending <= 1'b0;
       held            <= 1'b0;
     end else begin
       state <= state_next;
+
+      // Raster position of the next beat
+      if (write_any) begin
+        if (at_end) begin
+          row <= '0;
+          col <= '0;
+        end else if (col == LAST_POSITION) begin
+          row <= row + 6'd1;
+          col <= '0;
+        end else begin
+          col <= col + 6'd1;
+        end
+      end
 
       if (start_window) begin
         next_buf <= ~next_buf;
@@ -201,128 +211,42 @@ module orthite_input
     end
   end
 
-  // Raster position of the next beat
-  logic position_clk;
-
-  orthite_clock_gate u_position_gate (
-    .clk     (clk),
-    .enable  (write_any | core_in_reset),
-    .scan_en (scan_mode),
-    .gclk    (position_clk)
-  );
-
-  always_ff @(posedge position_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row <= '0;
-      col <= '0;
-    end else if (write_any) begin
-      if (at_end) begin
-        row <= '0;
-        col <= '0;
-      end else if (col == LAST_POSITION) begin
-        row <= row + 6'd1;
-        col <= '0;
-      end else begin
-        col <= col + 6'd1;
-      end
+  always_ff @(posedge clk) begin
+    if (early_first) begin
+      held_ref      <= beat_ref;
+      held_alt      <= beat_alt;
+      held_last     <= beat_last;
+      held_settings <= beat_settings;
     end
-  end
-
-  // Held first beat
-  logic held_clk;
-
-  orthite_clock_gate u_held_gate (
-    .clk     (clk),
-    .enable  (early_first),
-    .scan_en (scan_mode),
-    .gclk    (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    held_ref      <= beat_ref;
-    held_alt      <= beat_alt;
-    held_last     <= beat_last;
-    held_settings <= beat_settings;
   end
 
   // ----------------------------------------------------------------
   // Buffer tags
   // ----------------------------------------------------------------
 
-  // A short-window mark can also set during its window, so it stays on the
-  // free clock. The other fields load only at the window's start.
-  logic        mark_short;
-  logic        tag_a_load;
-  logic        tag_b_load;
-  logic        tag_a_clk;
-  logic        tag_b_clk;
-  logic [40:0] tag_a_settings;
-  logic [40:0] tag_b_settings;
-  logic        tag_a_surplus;
-  logic        tag_b_surplus;
-  logic        tag_a_short;
-  logic        tag_b_short;
+  logic mark_short;
 
   assign mark_short = early_first || ends_short;
-  assign tag_a_load = start_window && next_buf == BUFFER_A;
-  assign tag_b_load = start_window && next_buf == BUFFER_B;
-
-  orthite_clock_gate u_tag_a_gate (
-    .clk     (clk),
-    .enable  (tag_a_load | core_in_reset),
-    .scan_en (scan_mode),
-    .gclk    (tag_a_clk)
-  );
-
-  orthite_clock_gate u_tag_b_gate (
-    .clk     (clk),
-    .enable  (tag_b_load | core_in_reset),
-    .scan_en (scan_mode),
-    .gclk    (tag_b_clk)
-  );
-
-  always_ff @(posedge tag_a_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_a_settings <= '0;
-      tag_a_surplus  <= 1'b0;
-    end else if (tag_a_load) begin
-      tag_a_settings <= start_settings;
-      tag_a_surplus  <= surplus_pending;
-    end
-  end
-
-  always_ff @(posedge tag_b_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_b_settings <= '0;
-      tag_b_surplus  <= 1'b0;
-    end else if (tag_b_load) begin
-      tag_b_settings <= start_settings;
-      tag_b_surplus  <= surplus_pending;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_a_short <= 1'b0;
-      tag_b_short <= 1'b0;
+      tag_a <= '0;
+      tag_b <= '0;
     end else begin
-      if (tag_a_load) begin
-        tag_a_short <= 1'b0;
+      if (start_window && next_buf == BUFFER_A) begin
+        tag_a <= start_tag;
       end
-      if (tag_b_load) begin
-        tag_b_short <= 1'b0;
+      if (start_window && next_buf == BUFFER_B) begin
+        tag_b <= start_tag;
       end
       if (mark_short && write_buf == BUFFER_A) begin
-        tag_a_short <= 1'b1;
+        tag_a.short_window <= 1'b1;
       end
       if (mark_short && write_buf == BUFFER_B) begin
-        tag_b_short <= 1'b1;
+        tag_b.short_window <= 1'b1;
       end
     end
   end
-
-  assign tag_a = {tag_a_settings, tag_a_short, tag_a_surplus};
-  assign tag_b = {tag_b_settings, tag_b_short, tag_b_surplus};
 
   // ----------------------------------------------------------------
   // Admission
@@ -400,6 +324,7 @@ module orthite_input
       write_row_end      <= 1'b0;
       write_window_end   <= 1'b0;
       write_window_start <= 1'b0;
+      wr_buf             <= BUFFER_A;
     end else begin
       wr_short_even_en   <= write_any && !row[0];
       wr_short_odd_en    <= write_any && row[0];
@@ -407,32 +332,20 @@ module orthite_input
       write_row_end      <= write_any && (col == LAST_POSITION);
       write_window_end   <= write_any && at_end;
       write_window_start <= start_window;
+      if (write_any) begin
+        wr_buf <= write_buf;
+      end
     end
   end
 
-  always_ff @(posedge position_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wr_buf <= BUFFER_A;
-    end else if (write_any) begin
-      wr_buf <= write_buf;
+  always_ff @(posedge clk) begin
+    if (write_any) begin
+      wr_short_addr     <= short_row_word + 9'(col[5:1]);
+      wr_long_addr      <= {long_row, long_word};
+      write_lane        <= col[0];
+      write_short_pixel <= write_alt;
+      write_long_pixel  <= write_ref;
     end
-  end
-
-  logic write_clk;
-
-  orthite_clock_gate u_write_gate (
-    .clk     (clk),
-    .enable  (write_any),
-    .scan_en (scan_mode),
-    .gclk    (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    wr_short_addr     <= short_row_word + 9'(col[5:1]);
-    wr_long_addr      <= {long_row, long_word};
-    write_lane        <= col[0];
-    write_short_pixel <= write_alt;
-    write_long_pixel  <= write_ref;
   end
 
   // Both lanes carry the pixel and the byte mask picks one.

@@ -5,7 +5,6 @@
 module orthite_output (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
 
   input  logic        px_valid,
   output logic        px_ready,
@@ -37,16 +36,12 @@ module orthite_output (
   logic        pixel_in;
   logic        output_free;
   logic        output_load;
-  logic        skid_load;
   logic [17:0] pixel_next;
-  logic        hdr_clk;
-  logic        skid_clk;
 
   assign px_ready    = !skid_valid;
   assign pixel_in    = px_valid && !skid_valid;
   assign output_free = hdr_ready || !hdr_valid;
   assign output_load = output_free && (skid_valid || pixel_in);
-  assign skid_load   = !output_free && pixel_in;
   assign pixel_next = skid_valid ? skid_pixel : {px_first, px_last, px_data};
 
   // The marks are reset because they count as control outputs.
@@ -70,29 +65,13 @@ module orthite_output (
     end
   end
 
-  // Output and skid registers
-  // Both gate enables follow hdr_ready in the same cycle. The port's input
-  // budget leaves most of the period for the gates' earlier latch.
-  orthite_clock_gate u_hdr_gate (
-    .clk     (clk),
-    .enable  (output_load),
-    .scan_en (scan_mode),
-    .gclk    (hdr_clk)
-  );
-
-  orthite_clock_gate u_skid_gate (
-    .clk     (clk),
-    .enable  (skid_load),
-    .scan_en (scan_mode),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge hdr_clk) begin
-    hdr_data <= pixel_next[15:0];
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_pixel <= {px_first, px_last, px_data};
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      hdr_data <= pixel_next[15:0];
+    end
+    if (!output_free && pixel_in) begin
+      skid_pixel <= {px_first, px_last, px_data};
+    end
   end
 
   // ----------------------------------------------------------------
@@ -103,10 +82,7 @@ module orthite_output (
   // the HDR port, so tiles_out counts tiles whose beat is still owed.
   localparam int STATUS_DEPTH = 2;
 
-  logic [31:0] status_head;
-  logic [31:0] status_tail;
-  logic        tail_load;
-  logic        tail_clk;
+  logic [31:0] status_queue [STATUS_DEPTH];
   logic [1:0]  status_count;
   logic [1:0]  status_count_next;
   logic [1:0]  tiles_out;
@@ -120,7 +96,6 @@ module orthite_output (
   assign status_count_next = status_count + 2'(sts_push) - 2'(status_pop);
   assign tiles_out_next    = tiles_out + 2'(tile_left) - 2'(status_pop);
   assign status_write_slot = (status_count == 2'd0) || ((status_count == 2'd1) && status_pop);
-  assign tail_load         = sts_push && !status_write_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,27 +109,18 @@ module orthite_output (
     end
   end
 
-  // The head has two load conditions and stays on the free clock.
   always_ff @(posedge clk) begin
     if (sts_push && status_write_slot) begin
-      status_head <= sts_word;
+      status_queue[0] <= sts_word;
     end else if (status_pop) begin
-      status_head <= status_tail;
+      status_queue[0] <= status_queue[1];
+    end
+    if (sts_push && !status_write_slot) begin
+      status_queue[1] <= sts_word;
     end
   end
 
-  orthite_clock_gate u_tail_gate (
-    .clk     (clk),
-    .enable  (tail_load),
-    .scan_en (scan_mode),
-    .gclk    (tail_clk)
-  );
-
-  always_ff @(posedge tail_clk) begin
-    status_tail <= sts_word;
-  end
-
-  assign sts_data = status_head;
+  assign sts_data = status_queue[0];
 
   // A push in this cycle already counts, because the next tile may be
   // started from sts_full in the same cycle as the previous tile's push.

@@ -9,7 +9,6 @@ module orthite_regs
   input  logic        rst_n,
   input  logic        clk_apb,
   input  logic        rst_apb_n,
-  input  logic        scan_mode,
 
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
@@ -74,10 +73,6 @@ module orthite_regs
   logic [3:0]  flags_accumulated;
   logic [15:0] tiles_count;
   logic [31:0] last_status;
-  logic        settings_clk;
-  logic        count_clk;
-  logic        event_clk;
-  logic        core_in_reset;
 
   // ================================================================
   // APB domain
@@ -330,16 +325,15 @@ module orthite_regs
   // Settings capture
   assign settings_take = settings_req_core & ~settings_ack_core & apb_running_core;
 
-  // Gates of reset registers also open during reset, because a reset that
-  // starts low in simulation has no falling edge and clears them only on a
-  // clock edge. The registers keep their load condition, so the edge that
-  // ends the reset loads nothing.
-  assign core_in_reset = ~rst_n;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settings_ack_core <= 1'b0;
       settings_valid    <= 1'b0;
+      cfg_enable        <= 1'b1;
+      cfg_ratio         <= RATIO_RESET;
+      cfg_ghost_thr     <= GHOST_THR_RESET;
+      cfg_ghost_shift   <= GHOST_SHIFT_RESET;
+      cfg_sat_knee      <= SAT_KNEE_RESET;
     end else begin
       if (settings_take) begin
         settings_ack_core <= 1'b1;
@@ -352,32 +346,14 @@ module orthite_regs
       end else if (settings_take) begin
         settings_valid <= 1'b1;
       end
-    end
-  end
 
-  // The APB reset clears apb_running_core asynchronously, so the gate
-  // leaves it out and sees only synchronized terms; settings_take stays
-  // the load condition of the registers behind it.
-  orthite_clock_gate u_settings_gate (
-    .clk     (clk),
-    .enable  ((settings_req_core & ~settings_ack_core) | core_in_reset),
-    .scan_en (scan_mode),
-    .gclk    (settings_clk)
-  );
-
-  always_ff @(posedge settings_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_enable      <= 1'b1;
-      cfg_ratio       <= RATIO_RESET;
-      cfg_ghost_thr   <= GHOST_THR_RESET;
-      cfg_ghost_shift <= GHOST_SHIFT_RESET;
-      cfg_sat_knee    <= SAT_KNEE_RESET;
-    end else if (settings_take) begin
-      cfg_enable      <= settings_hold.enable;
-      cfg_ratio       <= settings_hold.ratio;
-      cfg_ghost_thr   <= settings_hold.ghost_thr;
-      cfg_ghost_shift <= settings_hold.ghost_shift;
-      cfg_sat_knee    <= settings_hold.sat_knee;
+      if (settings_take) begin
+        cfg_enable      <= settings_hold.enable;
+        cfg_ratio       <= settings_hold.ratio;
+        cfg_ghost_thr   <= settings_hold.ghost_thr;
+        cfg_ghost_shift <= settings_hold.ghost_shift;
+        cfg_sat_knee    <= settings_hold.sat_knee;
+      end
     end
   end
 
@@ -389,31 +365,21 @@ module orthite_regs
 
   assign event_load = event_pending & ~event_req_core & ~event_ack_core;
 
-  orthite_clock_gate u_count_gate (
-    .clk     (clk),
-    .enable  (sts_sent | core_in_reset),
-    .scan_en (scan_mode),
-    .gclk    (count_clk)
-  );
-
-  always_ff @(posedge count_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tiles_count <= 16'd0;
-      last_status <= 32'd0;
-    end else if (sts_sent) begin
-      tiles_count <= tiles_count + 16'd1;
-      last_status <= sts_sent_word;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tiles_count       <= 16'd0;
+      last_status       <= 32'd0;
       flags_accumulated <= 4'd0;
       event_pending     <= 1'b0;
       event_req_core    <= 1'b0;
       apb_running_seen  <= 1'b0;
     end else begin
       apb_running_seen <= apb_running_core;
+
+      if (sts_sent) begin
+        tiles_count <= tiles_count + 16'd1;
+        last_status <= sts_sent_word;
+      end
 
       if (event_load) begin
         flags_accumulated <= sts_sent ? flags_new : 4'd0;
@@ -438,15 +404,10 @@ module orthite_regs
 
   // Snapshot hold register, without reset for the same reason as the
   // settings hold register
-  orthite_clock_gate u_event_gate (
-    .clk     (clk),
-    .enable  (event_load),
-    .scan_en (scan_mode),
-    .gclk    (event_clk)
-  );
-
-  always_ff @(posedge event_clk) begin
-    event_hold <= {flags_accumulated, tiles_count, last_status};
+  always_ff @(posedge clk) begin
+    if (event_load) begin
+      event_hold <= {flags_accumulated, tiles_count, last_status};
+    end
   end
 
 endmodule

@@ -9,7 +9,6 @@ module orthite_transpose
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     scan_mode,
 
   // Windows
   input  logic                     win_start,
@@ -122,10 +121,6 @@ module orthite_transpose
   logic        fit_request_set;
   logic        fit_busy;
   logic        spectra_free;
-  logic        core_in_reset;
-
-  // Gates of reset registers also open during reset (as in orthite_regs)
-  assign core_in_reset = ~rst_n;
 
   // ================================================================
   // Window queue
@@ -260,17 +255,10 @@ module orthite_transpose
   // Prefetch FIFO
   assign read_word = read_bank2 ? transpose_rd_data_1 : transpose_rd_data_0;
 
-  logic fifo_clk;
-
-  orthite_clock_gate u_fifo_gate (
-    .clk     (clk),
-    .enable  (read_stage2),
-    .scan_en (scan_mode),
-    .gclk    (fifo_clk)
-  );
-
-  always_ff @(posedge fifo_clk) begin
-    fifo_data[fifo_write_pointer] <= read_word;
+  always_ff @(posedge clk) begin
+    if (read_stage2) begin
+      fifo_data[fifo_write_pointer] <= read_word;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -374,8 +362,6 @@ module orthite_transpose
   logic [WIDTH-1:0] or_max;
   logic [WIDTH-1:0] or_final;
   logic [3:0]       block_shift;
-  logic             pass_end;
-  logic             shift_clk;
 
   assign out_pass  = pass_t'(engine_out_tag[1:0]);
   assign out_frame = out_count[9:5];
@@ -458,19 +444,33 @@ module orthite_transpose
     end
   end
 
-  assign pass_end = mag_valid && mag_last;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      or_max  <= '0;
-      written <= 4'd0;
+      or_max             <= '0;
+      written            <= 4'd0;
+      shift_rows         <= 4'd0;
+      shift_columns      <= 4'd0;
+      shift_inverse_rows <= 4'd0;
     end else begin
       if (mag_valid) begin
         or_max <= mag_last ? '0 : or_final;
       end
 
-      if (pass_end) begin
+      if (mag_valid && mag_last) begin
         written[mag_pass] <= 1'b1;
+        case (mag_pass)
+          PASS_ROWS: begin
+            shift_rows <= block_shift;
+          end
+          PASS_COLUMNS: begin
+            shift_columns <= block_shift;
+          end
+          PASS_INVERSE_ROWS: begin
+            shift_inverse_rows <= block_shift;
+          end
+          default: begin
+          end
+        endcase
       end
 
       if (state == STATE_WAIT_COLUMNS && next_state == STATE_COLUMNS) begin
@@ -485,36 +485,6 @@ module orthite_transpose
       if (fit_request_set) begin
         written[PASS_INVERSE_COLUMNS] <= 1'b0;
       end
-    end
-  end
-
-  // Block shift of each finished pass
-  orthite_clock_gate u_shift_gate (
-    .clk     (clk),
-    .enable  (pass_end | core_in_reset),
-    .scan_en (scan_mode),
-    .gclk    (shift_clk)
-  );
-
-  always_ff @(posedge shift_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shift_rows         <= 4'd0;
-      shift_columns      <= 4'd0;
-      shift_inverse_rows <= 4'd0;
-    end else if (pass_end) begin
-      case (mag_pass)
-        PASS_ROWS: begin
-          shift_rows <= block_shift;
-        end
-        PASS_COLUMNS: begin
-          shift_columns <= block_shift;
-        end
-        PASS_INVERSE_ROWS: begin
-          shift_inverse_rows <= block_shift;
-        end
-        default: begin
-        end
-      endcase
     end
   end
 
@@ -664,18 +634,8 @@ module orthite_transpose
   status_t    status_beat;
   tile_tag_t  result_tag;
   logic [7:0] sequence_number;
-  logic       result_load;
-  logic       handoff_load;
-  logic       status_load;
-  logic       result_clk;
-  logic       handoff_clk;
-  logic       sequence_clk;
-  logic       status_clk;
 
-  assign result_tag   = result_buf ? tag_b : tag_a;
-  assign result_load  = peak_done && fit_busy;
-  assign handoff_load = result_valid && !warp_busy && !sts_full;
-  assign status_load  = warp_done && warp_busy;
+  assign result_tag = result_buf ? tag_b : tag_a;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -689,6 +649,7 @@ module orthite_transpose
       warp_busy       <= 1'b0;
       warp_buf        <= 1'b0;
       sts_push        <= 1'b0;
+      sequence_number <= 8'd0;
     end else begin
       peak_start_fit <= 1'b0;
       warp_start     <= 1'b0;
@@ -703,53 +664,40 @@ module orthite_transpose
         peak_start_fit <= 1'b1;
       end
 
-      if (result_load) begin
+      if (peak_done && fit_busy) begin
         fit_busy     <= 1'b0;
         result_valid <= 1'b1;
         result_buf   <= fit_buf;
-      end else if (handoff_load) begin
+      end else if (result_valid && !warp_busy && !sts_full) begin
         result_valid <= 1'b0;
         warp_busy    <= 1'b1;
         warp_buf     <= result_buf;
         warp_start   <= 1'b1;
       end
 
-      if (status_load) begin
-        warp_busy <= 1'b0;
-        sts_push  <= 1'b1;
+      if (warp_done && warp_busy) begin
+        warp_busy       <= 1'b0;
+        sts_push        <= 1'b1;
+        sequence_number <= sequence_number + 8'd1;
       end
     end
   end
 
-  // Fit result and its copy for the warp
-  orthite_clock_gate u_result_gate (
-    .clk     (clk),
-    .enable  (result_load),
-    .scan_en (scan_mode),
-    .gclk    (result_clk)
-  );
-
-  orthite_clock_gate u_handoff_gate (
-    .clk     (clk),
-    .enable  (handoff_load),
-    .scan_en (scan_mode),
-    .gclk    (handoff_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    result_sx      <= peak_sx;
-    result_sy      <= peak_sy;
-    result_ghosted <= peak_ghosted;
-    result_no_peak <= peak_no_peak;
-  end
-
-  always_ff @(posedge handoff_clk) begin
-    warp_sx      <= result_sx;
-    warp_sy      <= result_sy;
-    warp_ghosted <= result_ghosted;
-    warp_no_peak <= result_no_peak;
-    warp_short   <= result_tag.short_window;
-    warp_surplus <= result_tag.surplus;
+  always_ff @(posedge clk) begin
+    if (peak_done && fit_busy) begin
+      result_sx      <= peak_sx;
+      result_sy      <= peak_sy;
+      result_ghosted <= peak_ghosted;
+      result_no_peak <= peak_no_peak;
+    end
+    if (result_valid && !warp_busy && !sts_full) begin
+      warp_sx      <= result_sx;
+      warp_sy      <= result_sy;
+      warp_ghosted <= result_ghosted;
+      warp_no_peak <= result_no_peak;
+      warp_short   <= result_tag.short_window;
+      warp_surplus <= result_tag.surplus;
+    end
   end
 
   always_comb begin
@@ -762,31 +710,10 @@ module orthite_transpose
     status_beat.sx              = warp_sx;
   end
 
-  // Status beat and sequence number
-  orthite_clock_gate u_sequence_gate (
-    .clk     (clk),
-    .enable  (status_load | core_in_reset),
-    .scan_en (scan_mode),
-    .gclk    (sequence_clk)
-  );
-
-  orthite_clock_gate u_status_gate (
-    .clk     (clk),
-    .enable  (status_load),
-    .scan_en (scan_mode),
-    .gclk    (status_clk)
-  );
-
-  always_ff @(posedge sequence_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sequence_number <= 8'd0;
-    end else if (status_load) begin
-      sequence_number <= sequence_number + 8'd1;
+  always_ff @(posedge clk) begin
+    if (warp_done && warp_busy) begin
+      sts_word <= status_beat;
     end
-  end
-
-  always_ff @(posedge status_clk) begin
-    sts_word <= status_beat;
   end
 
   // ================================================================

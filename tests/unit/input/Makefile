@@ -6,8 +6,7 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/pix/input
 SEED  := 1
 
-RTL   := $(ROOT)/rtl/orthite_pkg.sv $(ROOT)/rtl/orthite_input.sv $(ROOT)/rtl/orthite_clock_gate.sv \
-         $(ROOT)/tb/models/sky130_fd_sc_hd__sdlclkp_1.v
+RTL   := $(ROOT)/rtl/orthite_pkg.sv $(ROOT)/rtl/orthite_input.sv
 BENCH := $(CURDIR)/tb_input.sv
 MODEL := $(wildcard $(ROOT)/model/orthite_model/*.py)
 
@@ -38,7 +37,7 @@ $(BUILD)/steady/beats.hex: make_vectors.py $(MODEL)
 
 verilator: vectors
 	verilator --binary --timing -j 4 --timescale 1ns/1ps --assert --top-module tb_input \
-	  -Mdir $(BUILD)/verilator -o tb_input $(ROOT)/tests/unit/kit_models.vlt $(RTL) $(BENCH) > $(BUILD)/verilator.log
+	  -Mdir $(BUILD)/verilator -o tb_input $(RTL) $(BENCH) > $(BUILD)/verilator.log
 	$(BUILD)/verilator/tb_input $(FRAMING)
 	$(BUILD)/verilator/tb_input $(STEADY)
 

@@ -18,7 +18,6 @@ module tb_input;
 
   logic        clk;
   logic        rst_n;
-  logic        scan_mode = 1'b0;
   logic        pix_valid;
   logic        pix_ready;
   logic [11:0] pix_ref;

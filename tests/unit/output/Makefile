@@ -6,8 +6,7 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/pix/output
 SEED  := 1
 
-RTL   := $(ROOT)/rtl/orthite_output.sv $(ROOT)/rtl/orthite_clock_gate.sv \
-         $(ROOT)/tb/models/sky130_fd_sc_hd__sdlclkp_1.v
+RTL   := $(ROOT)/rtl/orthite_output.sv
 BENCH := $(CURDIR)/tb_output.sv
 
 # Full throughput without back-pressure, random gaps and stalls of
@@ -32,7 +31,7 @@ all: verilator sim
 verilator:
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 --timescale 1ns/1ps --assert --top-module tb_output \
-	  -Mdir $(BUILD)/verilator -o tb_output $(ROOT)/tests/unit/kit_models.vlt $(RTL) $(BENCH) > $(BUILD)/verilator.log
+	  -Mdir $(BUILD)/verilator -o tb_output $(RTL) $(BENCH) > $(BUILD)/verilator.log
 	$(BUILD)/verilator/tb_output $(STEADY)
 	$(BUILD)/verilator/tb_output $(STALLS)
 	$(BUILD)/verilator/tb_output $(RUNS)

@@ -13,7 +13,6 @@ module tb_output;
 
   logic        clk;
   logic        rst_n;
-  logic        scan_mode = 1'b0;
   logic        px_valid;
   logic        px_ready;
   logic [15:0] px_data;

@@ -8,8 +8,7 @@ SEED  := 1
 
 PACKAGE := $(ROOT)/rtl/orthite_pkg.sv
 RTL     := $(PACKAGE) $(filter-out $(PACKAGE),$(wildcard $(ROOT)/rtl/*.sv)) $(wildcard $(ROOT)/tb/models/*.v)
-REGS    := $(PACKAGE) $(addprefix $(ROOT)/rtl/,orthite_regs.sv orthite_sync.sv orthite_reset_sync.sv orthite_clock_gate.sv) \
-           $(ROOT)/tb/models/sky130_fd_sc_hd__sdlclkp_1.v
+REGS    := $(PACKAGE) $(addprefix $(ROOT)/rtl/,orthite_regs.sv orthite_sync.sv orthite_reset_sync.sv)
 MODEL   := $(wildcard $(ROOT)/model/orthite_model/*.py)
 
 # Two tiles with a pause between windows, then eight back to back

@@ -72,7 +72,6 @@ module regs_tb;
     .rst_n           (rst_core_sync_n),
     .clk_apb         (clk_apb),
     .rst_apb_n       (rst_apb_sync_n),
-    .scan_mode       (1'b0),
     .apb_paddr       (apb_paddr),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
