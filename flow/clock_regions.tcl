@@ -17,7 +17,7 @@
 # Unit clock gates of the RTL, and the most registers that one copy of
 # such a gate clocks
 set unit_gate_patterns  {u_*_clock_gate.u_icg}
-set region_registers    150
+set region_registers    200
 
 # Cells of the tree
 set regional_root_buffer sky130_fd_sc_hd__buf_16
