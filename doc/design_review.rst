@@ -11,8 +11,9 @@ Orthite-HDR design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second reading of the plan added cases R2-1 to
-R2-3, and a reading of release 1.0's placement and reports added R4-1 and
-R4-2. Each finding is listed in the following table with its severity, the
+R2-3, a reading of release 1.0's placement and reports added R4-1 and
+R4-2, a reading of release 1.1 added R5-1 to R5-4, and a reading of the RTL
+change of release 1.2 against the old RTL added R5-5 to R5-7. Each finding is listed in the following table with its severity, the
 fix and the test or run that covers it. The status column says whether that
 test or run has been carried out on the design as it stands.
 
@@ -157,3 +158,72 @@ test or run has been carried out on the design as it stands.
        and holds: an idle unit that is clocked keeps its state.
      - Verification report, section 2.
      - Corrected
+   * - R5-1
+     - The ``clk_core`` tree was the tree builder's stock topology: three
+       stages from the pin to the middle, the unit gates at levels 10 to 13
+       with trees of their own stacked under them, free branches padded to
+       match, 20 levels and 5.45 ns of insertion at ss (R11, R12).
+     - Serious
+     - Unit gates are copied per region of at most 150 registers and stand
+       in their regions; the builder builds over the copies with buf cells;
+       early leaves and SRAM pins are delayed after the tree, at global
+       route and on the routed wires. The designed trees and other trials
+       are recorded with their figures.
+     - Runs R13 (trials), R14 and R15 (sign-off checks of the base).
+     - Fixed in part: insertion 5.45 to 4.14 ns (R15), above the 4.0 ns
+       target (pending row ``targets:clock_latency``); clock power rose
+       (pending row ``targets:standard_cell_power``)
+   * - R5-2
+     - The block's power was given nowhere for the SoC beyond the total.
+     - Serious
+     - Power tables by kind of cell and by unit for both revisions from the
+       sign-off's power check; the integration notes give the workload
+       power and its breakdown.
+     - Runs R12 and R15; ``make power-tables``.
+     - Fixed
+   * - R5-3
+     - The integration notes gave a stale insertion delay (5.0 and 1.8 ns,
+       R07).
+     - Minor
+     - The notes give the candidate layout's insertion at ss, tt and ff
+       with its run.
+     - Run R15.
+     - Fixed
+   * - R5-4
+     - The specification's floorplan table described the plan, not the
+       block.
+     - Minor
+     - The table gives the layout as released.
+     - Specification, section 6.
+     - Fixed
+   * - R5-5
+     - The gate of the settings registers took ``settings_take``, which the
+       APB reset clears asynchronously through ``apb_running_core``, so a
+       reset could cut a clock pulse short on 43 registers.
+     - Serious
+     - The gate's enable keeps only the synchronized terms
+       (``settings_req_core & ~settings_ack_core``); ``settings_take``
+       stays the registers' load condition.
+     - Locked testbench (all runs); unit testbench ``tests/unit/top``.
+     - Fixed in the change, which this release takes back (specification,
+       section 9)
+   * - R5-6
+     - Four register-bank gates take their enables from input ports
+       (``hdr_ready``, ``sts_ready``) within the cycle, and eight take the
+       core reset, which reaches 804 loads before layout buffers it.
+     - Minor
+     - Timing of every gate enable is checked by sign-off after layout
+       (clock-gating checks at both corners and in both modes).
+     - Sign-off ``slack`` of the gated base, run R14.
+     - Passed in R14 (+0.622 ns setup, +0.061 ns hold); the change is
+       taken back in this release
+   * - R5-7
+     - The specification still named one gate per unit and ``scan_en`` on
+       every test enable. The 17 register-bank gates take ``scan_mode``,
+       which stays high in capture, so their enable logic is not tested by
+       scan.
+     - Minor
+     - The specification describes the gates and the untested enable
+       logic with the change.
+     - Specification, sections 7 to 9.
+     - Change taken back in this release; the specification records it

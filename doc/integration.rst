@@ -67,6 +67,29 @@ at the west and east edges. The static drop inside
 the block is held to 3% per rail with 5 mW per SRAM, so the SoC grid's own
 drop must be budgeted on top of it.
 
+The block's power on the sign-off workload (the testbench's ``workload``
+run on the final netlist with extracted parasitics, typical corner, at
+86 MHz) is given in the following table for the base, from run R15
+(``make power-tables``). The SRAM figures are estimates: their Liberty
+view is typical only, and each SRAM is counted at its Liberty power plus
+5 mW. Leakage is under 0.001 mW at the typical corner. Release 1.1's
+revision drew 144.1 mW at 90 MHz (run R11); the candidate's revision has
+not been measured yet.
+
+=====================================  ============
+Part                                   Base, 86 MHz
+=====================================  ============
+Total (e)                              143.66 mW
+SRAMs (e)                              97.74 mW
+Standard cells                         45.92 mW
+of which clock tree and clock gates    13.85 mW
+of which registers                     16.85 mW
+of which logic and layout buffers      15.22 mW
+=====================================  ============
+
+The FFT engine runs on 96% of the workload's clock edges and takes about
+12 mW of the standard cells' share (run R12).
+
 5. Test
 =======
 
@@ -108,10 +131,13 @@ The revision keeps the base's floorplan, pins, macros, grid and clock
 tree, so its LEF abstract is the base's. Both revisions are signed off
 at their own periods (see the README's status).
 
-The ``clk_core`` insertion delay inside the block is about 5.0 ns at
-ss_100C_1v60 and 1.8 ns at ff_n40C_1v95 (run R07). The timing models carry
-it, so the SoC must allow for the input hold that it implies at the slow
-corner, or balance its own clock to the block's.
+The ``clk_core`` insertion delay inside the block, the mean clock arrival
+at its registers, is 4.14 ns at ss_100C_1v60, 2.32 ns at
+tt_025C_1v80 and 1.55 ns at ff_n40C_1v95 in the candidate's layout
+(sign-off, run R15), against 5.45 ns at ss in release 1.1 (run R11); the
+revision's tree is the base's. The timing models carry it, so the SoC
+must allow for the input hold that it implies at the slow corner, or
+balance its own clock to the block's.
 
 7. Pin order
 ============

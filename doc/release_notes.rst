@@ -6,7 +6,75 @@
 Orthite-HDR release notes
 =========================
 
-1. Release 1.1
+1. Release 1.2 (candidate)
+==========================
+
+Release 1.2 redesigns the ``clk_core`` tree, measures the block's power
+and documents it for the SoC. It is a candidate: its layout has been
+checked by the flow and by four sign-off checks on the base (run R15);
+the whole sign-off of both revisions and the ``--record`` and
+``--release`` runs are still to be made.
+
+1.1 Changes from release 1.1
+----------------------------
+
+- Clock tree: each unit clock gate is copied for every 200 of its
+  registers and stands in their region; the tree builder builds with buf
+  cells over the copies. Early leaves and SRAM clock pins are delayed
+  after the tree, at global route and, on the slow extraction, after
+  detailed routing. The builder tree of release 1.1 stays as
+  ``CLOCK_TREE=builder``. Run R13 gives the trials.
+- The early-leaf step of release 1.1 saw only registers without a bus
+  index, because it matched names in two spellings; it now sees all, and
+  takes clock gates as leaves too.
+- After detailed routing, slew is repaired on the extraction, and input
+  ports that repair left with logic beside their buffer get a buffer
+  again (both were seen in run R14).
+- Probe cells are kept out of synthesis and repair.
+- The ECO round keeps the base's 0.100 ns setup margin.
+- Power tables by kind of cell and by unit, a tree report by level and a
+  picture of the tree (``make power-tables``, ``tree-report``,
+  ``tree-picture``); the power and the insertion go into the integration
+  notes, and the floorplan table of the specification gives the layout
+  as released.
+- Register-bank clock gates on 640 bits were made, reviewed and measured
+  (2.0 mW less register power, run R14), then taken back: with them,
+  placement split the FFT pipeline across the middle macro row, which the
+  placement's crossing check refuses.
+
+1.2 Targets of release 1.2
+--------------------------
+
+The following table gives the two targets against release 1.1 (sign-off
+figures, runs R11, R12 and R15).
+
+================================  ==========  ==========  ==============
+Figure                            Target      1.1         1.2 candidate
+================================  ==========  ==========  ==============
+Standard-cell power, base         35.90 mW    42.23 mW    45.92 mW
+``clk_core`` insertion, ss        4.0 ns      5.45 ns     4.14 ns
+Tree levels, buffers, gates       ..          20, 668,    17, 800, 58
+                                              69
+Sink spread, ss                   0.300 ns    0.275 ns    0.261 ns (flow)
+================================  ==========  ==========  ==============
+
+Both targets are missed and stand in ``signoff/pending`` with their
+causes. Shallower trees bring the gates down towards the registers, and
+the tree builder pads the free branches to match, so the clock power
+grows while the insertion falls (run R13).
+
+1.3 Open items
+--------------
+
+- The whole sign-off of both revisions, with ``--record`` and then
+  ``--release`` from a clean checkout.
+- The two missed targets of release 1.2.
+- The FFT placement with the register-bank clock gates.
+- As in release 1.1: the SRAM's typical-only views and power estimate,
+  surviving mutants 26, 102, 103, 104 and 110, and the shift fit's rms of
+  0.103 px.
+
+2. Release 1.1
 ==============
 
 Release 1.1 signs off both revisions: the 86 MHz base and the 90 MHz
@@ -16,7 +84,7 @@ views, the whole sign-off of both and every own check. The figures below
 come from that run, run R11, made with ``--release`` at commit
 ``63db88a`` after a ``--record`` run.
 
-1.1 Changes from release 1.0
+2.1 Changes from release 1.0
 ----------------------------
 
 - Synthesis times ``clk_core`` at the revision's 11.111 ns, so that the
@@ -45,7 +113,7 @@ come from that run, run R11, made with ``--release`` at commit
 Outline, macros, pins, grid, RTL, constraints and testbench are those of
 release 1.0.
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 The sign-off command gave these verdicts in run R11::
@@ -58,7 +126,7 @@ The sign-off command gave these verdicts in run R11::
 
 Every own check passed on both layouts (``runs/r11_release.rst``).
 
-1.3 The 90 MHz revision
+2.3 The 90 MHz revision
 -----------------------
 
 ECO round 1 at 11.111 ns resized 7 of the base's 46,627 instances
@@ -69,7 +137,7 @@ logic, clock tree, pins, outline, grid and macros unchanged. Setup slack
 is +0.151 ns at 11.111 ns and hold slack +0.129 ns at ff_n40C_1v95; the
 base has +0.637 ns at 11.627 ns and +0.129 ns.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - Estimates: the SRAM read paths, and with them the setup and hold
@@ -84,7 +152,7 @@ base has +0.637 ns at 11.627 ns and +0.129 ns.
   them, so that wire starts at logic. The row reader still spans the
   middle macro row (``build/orthite_hdr/place/crossings.txt``).
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is the 86 MHz base block, signed off, with the 90 MHz timing
@@ -93,7 +161,7 @@ rebuilt from a clean checkout by ``make signoff``, which runs every stage
 to GDS and views, the whole sign-off of both and every own check. The
 figures below come from that run, run R09, made at commit ``2cf7376``.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 - RTL of the block (``rtl/``), frozen at commit ``bf84edc``, with the
@@ -110,7 +178,7 @@ figures below come from that run, run R09, made at commit ``2cf7376``.
 - The pin order (``flow/pin_order.csv``), given as a table in the
   integration notes, section 7.
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 The sign-off command gave these verdicts in run R09::
@@ -124,7 +192,7 @@ The sign-off command gave these verdicts in run R09::
 Every own check passed on both layouts (``runs/r09_release.rst``). The
 base is signed off; the revision is not.
 
-2.3 The 90 MHz revision
+3.3 The 90 MHz revision
 -----------------------
 
 The revision is made by one ECO round on the routed base: 22 instances
@@ -135,7 +203,7 @@ the own grid and macro check find the logic, clock tree, pins, outline,
 grid and macros unchanged. Two further rounds, with register sizing,
 like-pin swaps, copies and legal moves, changed no cell and were stopped.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - ``orthite_hdr_eco:slack``: the 90 MHz revision misses 11.111 ns by

@@ -326,14 +326,26 @@ synthesized at 11.111 ns, starts at 45.93% (run R10); both lie above the
 45.5% below which the outline would be derived again, so the outline
 stays as frozen.
 
-``clk_core`` enters on the west edge and is buffered to a trunk along
-channels 1 and 2, with a clock gate for each unit. Every clock gate takes
-the strongest size, ``sdlclkp_4``, before the tree is built (run R07).
-A register leaf whose earliest register lies more than 0.080 ns before
-the register mean, on estimates with the slow extraction rules, gets a
-delay buffer at its input (7 leaves in the south band, run R11), so that
-the sink spread stays inside the tree target of 0.300 ns once extracted. The SRAM clock pins hang
-on the register tree. ``clk_apb`` drives a small tree near the registers.
+``clk_core`` enters on the west edge. Before the tree is built, every unit
+clock gate is copied once for each region of at most 200 of its
+registers, found by halving the registers' spread along its longer side
+at the median, and each copy stands at the centre of its region; the
+copies share the gate's enable and test inputs. The tree builder then
+builds the tree of buf cells over the copies, the SRAM capture gates, the
+free registers and the SRAM clock pins, so a gated tree of one or two
+levels hangs where the trunk reaches its region instead of a full tree
+stacked under one gate (runs R13, R15). Every clock gate takes the
+strongest size, ``sdlclkp_4``, before the tree is built (run R07). Early
+leaves, the cells that drive registers, clock gates included, are delayed
+in three steps against the register mean at ss_100C_1v60: after the tree
+on placement estimates (earliest register more than 0.080 ns early), at
+global route (0.050 ns, without making any register later than the
+latest), and on the routed wires with the slow extraction, where SRAM
+clock pins count too (0.080 ns, ``flow/clock_balance.tcl``). The sink
+spread then stays inside the tree target of 0.300 ns. ``clk_apb`` drives a
+small tree near the registers. The tree of release 1.1, the builder's
+over the whole clock with the five unit gates stacked at levels 10 to 13,
+stays as ``CLOCK_TREE=builder``.
 
 7. Test
 =======
@@ -397,3 +409,15 @@ layout stage of the base is timed at its own 11.627 ns with at most
 whole sign-off (run R03) found no fault in the RTL. From the freeze on,
 every RTL change needs a reason from a report, a review or a failing test,
 and is recorded with it.
+
+A change for power was made and measured in release 1.2 and then taken
+back (commits ``830f1ea`` and ``06c12fa``). The power record of release
+1.1 (run R12) showed 1,080 ``clk_core`` registers without a clock gate at
+4.25 mW, most of whose outputs change on under 3% of the workload's
+cycles. 17 gates on their banks' own load conditions stopped 640 of those
+bits, kept the locked testbench's figures, were proved equal to the old
+RTL unit by unit and were read against the rules above (design review,
+R5-5 to R5-7); they saved about 2.0 mW of register power (run R14). With
+that netlist, however, placement split the FFT pipeline across the middle
+macro row, which the placement stage's crossing check refuses (R4-1), so
+the RTL of this release is that of ``bf84edc``.

@@ -136,3 +136,43 @@ without fill and taps.
      - 0
      - 485,439
      - ``r11_release.rst``
+   * - R12
+     - power check on the rebuilt release 1.1
+     - 11.627
+     - +0.504 (flow)
+     - 0
+     - ..
+     - ..
+     - ..
+     - 485,439
+     - ``r12_power_and_tree.rst``
+   * - R13
+     - clock tree trials, routed (23 trials, 5 region sizes)
+     - 11.627 / 11.111
+     - +0.112 to +0.842 / -0.404 to +0.326 (flow)
+     - ..
+     - ..
+     - 0
+     - ..
+     - ..
+     - ``r13_tree_trials.rst``
+   * - R14
+     - record run of the gated netlist, base sign-off PASS, stopped
+     - 11.627
+     - +0.622
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 488,928
+     - ``r14_record.rst``
+   * - R15
+     - release 1.2 candidate, routed; power, clocks, slack, electrical
+     - 11.627 / 11.111
+     - +0.497 / +0.100 (flow, after ECO)
+     - 0 / 0
+     - +0.073
+     - 0
+     - ..
+     - 498,383
+     - ``r15_candidate.rst``
