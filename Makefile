@@ -90,7 +90,7 @@ include tools/flow.mk
 -include flow/signoff.mk
 -include flow/eco.mk
 
-.PHONY: all lint synth eq early clean FORCE
+.PHONY: all lint synth eq early run-pictures clean FORCE
 
 all: lint synth eq
 
@@ -169,6 +169,18 @@ $(EARLY_DIR)/inputs.sha256: FORCE $(EARLY_LAYOUT)
 
 $(EARLY_DIR)/early.log: $(EARLY_DIR)/inputs.sha256
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_LAYOUT) 2>&1 | tee $@
+
+# ------------------------------------------------------------------
+# Pictures kept under runs/
+# ------------------------------------------------------------------
+
+# The routed layout and the congestion map are drawn at 2,400 pixels;
+# the copies kept with the run records are 640 pixels wide, in 256
+# colours (ImageMagick's convert). The tree picture is kept as drawn.
+run-pictures: route-pictures tree-picture
+	convert $(FINAL_DIR)/routed.png -resize 640x -colors 256 PNG8:runs/routed.png
+	convert $(GRT_DIR)/congestion.png -resize 640x -colors 256 PNG8:runs/congestion.png
+	cp $(FINAL_DIR)/tree.png runs/tree.png
 
 # ------------------------------------------------------------------
 # Housekeeping

@@ -229,7 +229,7 @@ power-tables: $(FINAL_DIR)/tree.txt
 check-release-targets: $(CHECK_DIR)/release_targets.txt
 
 $(CHECK_DIR)/release_targets.txt: scripts/check_release_targets.py signoff/pending \
-                                  $(SIGNOFF_DIR)/report.json $(ECO_DIR)/signoff/report.json
+                                  $(SIGNOFF_DIR)/report.json $(BUILD)/eco/signoff/report.json
 	mkdir -p $(@D)
 	python3 scripts/check_release_targets.py --base $(SIGNOFF_DIR)/report.json \
 	    --revision $(ECO_DIR)/signoff/report.json --pending signoff/pending 2>&1 | tee $@.part
