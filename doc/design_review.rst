@@ -164,13 +164,14 @@ test or run has been carried out on the design as it stands.
        with trees of their own stacked under them, free branches padded to
        match, 20 levels and 5.45 ns of insertion at ss (R11, R12).
      - Serious
-     - Unit gates are copied per region of at most 150 registers and stand
+     - Unit gates are copied per region of at most 200 registers and stand
        in their regions; the builder builds over the copies with buf cells;
        early leaves and SRAM pins are delayed after the tree, at global
        route and on the routed wires. The designed trees and other trials
        are recorded with their figures.
-     - Runs R13 (trials), R14 and R15 (sign-off checks of the base).
-     - Fixed in part: insertion 5.45 to 4.14 ns (R15), above the 4.0 ns
+     - Runs R13 (trials), R14, R15, and R16 and R17 (whole sign-off of
+       both revisions, SIGNOFF PASS); trunk trial R18.
+     - Fixed in part: insertion 5.45 to 4.14 ns (R17), above the 4.0 ns
        target (pending row ``targets:clock_latency``); clock power rose
        (pending row ``targets:standard_cell_power``)
    * - R5-2
@@ -179,15 +180,15 @@ test or run has been carried out on the design as it stands.
      - Power tables by kind of cell and by unit for both revisions from the
        sign-off's power check; the integration notes give the workload
        power and its breakdown.
-     - Runs R12 and R15; ``make power-tables``.
+     - Runs R12 and R16 (both revisions); ``make power-tables``.
      - Fixed
    * - R5-3
      - The integration notes gave a stale insertion delay (5.0 and 1.8 ns,
        R07).
      - Minor
-     - The notes give the candidate layout's insertion at ss, tt and ff
+     - The notes give the released layout's insertion at ss, tt and ff
        with its run.
-     - Run R15.
+     - Run R17.
      - Fixed
    * - R5-4
      - The specification's floorplan table described the plan, not the

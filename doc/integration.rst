@@ -68,27 +68,28 @@ the block is held to 3% per rail with 5 mW per SRAM, so the SoC grid's own
 drop must be budgeted on top of it.
 
 The block's power on the sign-off workload (the testbench's ``workload``
-run on the final netlist with extracted parasitics, typical corner, at
-86 MHz) is given in the following table for the base, from run R15
-(``make power-tables``). The SRAM figures are estimates: their Liberty
-view is typical only, and each SRAM is counted at its Liberty power plus
-5 mW. Leakage is under 0.001 mW at the typical corner. Release 1.1's
-revision drew 144.1 mW at 90 MHz (run R11); the candidate's revision has
-not been measured yet.
+run on the final netlist with extracted parasitics, typical corner) is
+given in the following table for the base at 86 MHz and the revision at
+90 MHz, from run R16 (``make power-tables``; the release run R17 rebuilt
+the same layouts). The SRAM figures are estimates: their Liberty view is
+typical only, and each SRAM is counted at its Liberty power plus 5 mW.
+Leakage is under 0.001 mW at the typical corner.
 
-=====================================  ============
-Part                                   Base, 86 MHz
-=====================================  ============
-Total (e)                              143.66 mW
-SRAMs (e)                              97.74 mW
-Standard cells                         45.92 mW
-of which clock tree and clock gates    13.85 mW
-of which registers                     16.85 mW
-of which logic and layout buffers      15.22 mW
-=====================================  ============
+=====================================  ============  ================
+Part                                   Base, 86 MHz  Revision, 90 MHz
+=====================================  ============  ================
+Total (e)                              143.66 mW     147.99 mW
+SRAMs (e)                              97.74 mW      99.95 mW
+Standard cells                         45.92 mW      48.04 mW
+of which clock tree and clock gates    13.85 mW      14.49 mW
+of which registers                     16.85 mW      17.61 mW
+of which logic and layout buffers      15.22 mW      15.94 mW
+=====================================  ============  ================
 
-The FFT engine runs on 96% of the workload's clock edges and takes about
-12 mW of the standard cells' share (run R12).
+The clock tree's part counts its buffers and gates; the clock pins'
+own power is in the registers' part. The FFT engine runs on 96% of the
+workload's clock edges and takes 12.1 mW of the base's standard cells,
+8.2 mW of it in its registers (run R16).
 
 5. Test
 =======
@@ -132,12 +133,13 @@ tree, so its LEF abstract is the base's. Both revisions are signed off
 at their own periods (see the README's status).
 
 The ``clk_core`` insertion delay inside the block, the mean clock arrival
-at its registers, is 4.14 ns at ss_100C_1v60, 2.32 ns at
-tt_025C_1v80 and 1.55 ns at ff_n40C_1v95 in the candidate's layout
-(sign-off, run R15), against 5.45 ns at ss in release 1.1 (run R11); the
-revision's tree is the base's. The timing models carry it, so the SoC
-must allow for the input hold that it implies at the slow corner, or
-balance its own clock to the block's.
+at its registers, is 4.14 ns at ss_100C_1v60, 2.32 ns at tt_025C_1v80
+and 1.55 ns at ff_n40C_1v95 in both revisions of release 1.2 (sign-off,
+run R17), against 5.45 ns at ss in release 1.1 (run R11); the revision's
+tree is the base's. The registers' arrivals spread over 0.262, 0.154 and
+0.115 ns at these corners. The timing models carry the insertion, so
+the SoC must allow for the input hold that it implies at the slow
+corner, or balance its own clock to the block's.
 
 7. Pin order
 ============

@@ -6,14 +6,19 @@
 Orthite-HDR release notes
 =========================
 
-1. Release 1.2 (candidate)
-==========================
+1. Release 1.2
+==============
 
 Release 1.2 redesigns the ``clk_core`` tree, measures the block's power
-and documents it for the SoC. It is a candidate: its layout has been
-checked by the flow and by four sign-off checks on the base (run R15);
-the whole sign-off of both revisions and the ``--record`` and
-``--release`` runs are still to be made.
+and documents it for the SoC. Both revisions are signed off: the figures
+below come from run R17, made with ``--release`` on a clean checkout of
+commit ``01a6b70`` after the ``--record`` run R16::
+
+    SIGNOFF PASS orthite_hdr: 29 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults
+
+    SIGNOFF PASS orthite_hdr_eco: 30 passed; not applicable: lock, rebuilt,
+    levels, faults
 
 1.1 Changes from release 1.1
 ----------------------------
@@ -25,8 +30,8 @@ the whole sign-off of both revisions and the ``--record`` and
   detailed routing. The builder tree of release 1.1 stays as
   ``CLOCK_TREE=builder``. Run R13 gives the trials.
 - The early-leaf step of release 1.1 saw only registers without a bus
-  index, because it matched names in two spellings; it now sees all, and
-  takes clock gates as leaves too.
+  index, because it matched names in one of two spellings; it now sees
+  all, and takes clock gates as leaves too.
 - After detailed routing, slew is repaired on the extraction, and input
   ports that repair left with logic beside their buffer get a buffer
   again (both were seen in run R14).
@@ -34,41 +39,52 @@ the whole sign-off of both revisions and the ``--record`` and
 - The ECO round keeps the base's 0.100 ns setup margin.
 - Power tables by kind of cell and by unit, a tree report by level and a
   picture of the tree (``make power-tables``, ``tree-report``,
-  ``tree-picture``); the power and the insertion go into the integration
-  notes, and the floorplan table of the specification gives the layout
-  as released.
+  ``tree-picture``, ``run-pictures``); the power and the insertion go
+  into the integration notes, and the floorplan table of the
+  specification gives the layout as released.
 - Register-bank clock gates on 640 bits were made, reviewed and measured
   (2.0 mW less register power, run R14), then taken back: with them,
   placement split the FFT pipeline across the middle macro row, which the
-  placement's crossing check refuses.
+  placement's crossing check refuses. The RTL is release 1.1's.
 
-1.2 Targets of release 1.2
---------------------------
+1.2 Figures
+-----------
 
-The following table gives the two targets against release 1.1 (sign-off
-figures, runs R11, R12 and R15).
+The following table gives the sign-off figures against release 1.1's
+(runs R11, R12, R16 and R17).
 
-================================  ==========  ==========  ==============
-Figure                            Target      1.1         1.2 candidate
-================================  ==========  ==========  ==============
-Standard-cell power, base         35.90 mW    42.23 mW    45.92 mW
-``clk_core`` insertion, ss        4.0 ns      5.45 ns     4.14 ns
-Tree levels, buffers, gates       ..          20, 668,    17, 800, 58
-                                              69
-Sink spread, ss                   0.300 ns    0.275 ns    0.261 ns (flow)
-================================  ==========  ==========  ==============
+================================  ==========  ===============  ===============
+Figure                            Target      1.1              1.2
+================================  ==========  ===============  ===============
+Setup slack, base, 11.627 ns      >= 0        +0.637 ns        +0.497 ns
+Setup slack, revision, 11.111 ns  >= 0        +0.151 ns        +0.223 ns
+Hold slack, ff, both              >= 0        +0.129 ns        +0.073 ns
+Instances touched by the ECO      <= 5%       7 (0.015%)       92 (0.19%)
+Standard-cell power, base         35.90 mW    42.23 mW         45.92 mW
+Standard-cell power, revision     ..          44.16 mW         48.04 mW
+Power, base / revision (e)        ..          139.97 /         143.66 /
+                                              144.11 mW        147.99 mW
+``clk_core`` insertion, ss        4.0 ns      5.45 ns          4.14 ns
+Tree levels, buffers, gates       ..          20, 668, 69      17, 800, 58
+Sink spread, ss / tt / ff         0.300 ns    0.275 ns (ss)    0.262 / 0.154 /
+                                                               0.115 ns
+================================  ==========  ===============  ===============
 
-Both targets are missed and stand in ``signoff/pending`` with their
-causes. Shallower trees bring the gates down towards the registers, and
-the tree builder pads the free branches to match, so the clock power
-grows while the insertion falls (run R13).
+Both targets of release 1.2 are missed and stand in ``signoff/pending``
+with their causes. Shallower trees bring the gates down towards the
+registers, and the tree builder pads the free branches to match, so the
+clock power grows while the insertion falls (run R13). Of the standard
+cells' 45.92 mW, the clock tree and gates take 13.85 mW, the registers
+16.85 mW and the logic with the layout buffers 15.22 mW (run R16).
 
 1.3 Open items
 --------------
 
-- The whole sign-off of both revisions, with ``--record`` and then
-  ``--release`` from a clean checkout.
-- The two missed targets of release 1.2.
+- The two missed targets of release 1.2. The tree's trunk strings a
+  fanout-1 buffer from the root to the south edge before it turns north;
+  taking it out gave 3.92 ns of insertion at sign-off with the spread,
+  slack and hold kept (run R18, four sign-off checks of the base and three
+  of the revision); it is not signed off.
 - The FFT placement with the register-bank clock gates.
 - As in release 1.1: the SRAM's typical-only views and power estimate,
   surviving mutants 26, 102, 103, 104 and 110, and the shift fit's rms of

@@ -334,7 +334,7 @@ copies share the gate's enable and test inputs. The tree builder then
 builds the tree of buf cells over the copies, the SRAM capture gates, the
 free registers and the SRAM clock pins, so a gated tree of one or two
 levels hangs where the trunk reaches its region instead of a full tree
-stacked under one gate (runs R13, R15). Every clock gate takes the
+stacked under one gate (runs R13, R17). Every clock gate takes the
 strongest size, ``sdlclkp_4``, before the tree is built (run R07). Early
 leaves, the cells that drive registers, clock gates included, are delayed
 in three steps against the register mean at ss_100C_1v60: after the tree

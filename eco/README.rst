@@ -59,18 +59,20 @@ record in ``runs/``.
 Round    Moves                               Touched     Setup at 11.111 ns     Kept
 =======  ==================================  ==========  =====================  =================
 1        sizing and buffering, registers     92 of       -0.195 to +0.100 ns    yes, the revision
-         and clock tree held                 48,320      (flow), run R15
-                                             (0.19%)
+         and clock tree held                 48,320      (flow); +0.223 ns
+                                             (0.19%)     (sign-off), run R17
 =======  ==================================  ==========  =====================  =================
 
-The release 1.2 candidate rebuilds the base with the regional clock tree
-(``runs/r15_candidate.rst``); its base reads -0.195 ns at 11.111 ns on the
-flow's extraction, and round 1 resizes 92 cells to +0.100 ns. The setup
-margin is now the base's own 0.100 ns: on a gated trial base that met
-11.111 ns by +0.055 ns, release 1.1's 0.030 ns margin left the round
-nothing to repair, and the revision would have been the base itself,
-which the sign-off's ``frozen`` check refuses (run R14). In release 1.1,
-round 1 resized 7 of 46,627 instances from -0.012 ns
+Release 1.2 rebuilds the base with the regional clock tree; its base
+reads -0.195 ns at 11.111 ns on the flow's extraction, and round 1
+resizes 92 cells to +0.100 ns, which sign-off reads as +0.223 ns with
+hold at +0.073 ns (runs R16, R17; ``frozen`` passed, and the round is
+proved equal to the base by ``make eco-eq``). The setup margin is now the
+base's own 0.100 ns: on a gated trial base that met 11.111 ns by
++0.055 ns, release 1.1's 0.030 ns margin left the round nothing to
+repair, and the revision would have been the base itself, which the
+sign-off's ``frozen`` check refuses (run R14). In release 1.1, round 1
+resized 7 of 46,627 instances from -0.012 ns
 (``runs/r11_release.rst``). Rounds 2 and 3 were not run
 on this base. On release 1.0's base, round 1 resized 22 of 48,601
 instances and left the revision 0.109 ns short on a ripple carry of the

@@ -176,3 +176,33 @@ without fill and taps.
      - ..
      - 498,383
      - ``r15_candidate.rst``
+   * - R16
+     - record run, both revisions signed off; sizing trials
+     - 11.627 / 11.111
+     - +0.497 / +0.223
+     - 0 / 0
+     - +0.073
+     - 0
+     - 0
+     - 498,383
+     - ``r16_record.rst``
+   * - R17
+     - release run from a clean checkout, both revisions signed off
+     - 11.627 / 11.111
+     - +0.497 / +0.223
+     - 0 / 0
+     - +0.073
+     - 0
+     - 0
+     - 498,383
+     - ``r17_release.rst``
+   * - R18
+     - trunk trial, routed; power, clocks, slack, electrical
+     - 11.627 / 11.111
+     - +0.528 / +0.119
+     - 0 / 0
+     - +0.081
+     - 0
+     - ..
+     - ..
+     - ``r18_trunk_trial.rst``
