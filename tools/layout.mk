@@ -14,3 +14,7 @@ LAYOUT_ROUTE = laypnr -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 # The finish stage sources this file for the tool's own wiring check.
 FINISH_HOOK = tools/layout_checks.tcl
+
+# The tool's own commands and options, behind procedures that the layout
+# scripts call (sourced by flow/corners.tcl).
+LAYOUT_OPTIONS = tools/layout_options.tcl
