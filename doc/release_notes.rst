@@ -6,7 +6,32 @@
 Orthite-HDR release notes
 =========================
 
-1. Release 1.2
+1. After release 1.2
+====================
+
+The flow on ``main`` has the following changes after release 1.2. They
+are not signed off; run R18 gives their figures from four sign-off
+checks of the base and three of the revision.
+
+- After the tree is built, the fanout-1 buffers of the trunk between the
+  root and the first buffer that branches are taken out where that
+  buffer lies within 1,500 um of the root (``trunk_span``): in release
+  1.2 one stood at the die's south edge and took a stage of 0.37 ns.
+  Insertion 3.92 ns at ss, spread 0.260 ns (flow), setup +0.528 ns, hold
+  +0.081 ns, 0.33 mW less power.
+- Design repair on the routed wires frees the scan enable and test mode,
+  as at global route, and keeps 15% of slew in hand: sign-off read a
+  scan-enable load at 0.518 ns that the flow read at 0.475 ns.
+- An ECO round's setup repair changes the cells of failing paths alone:
+  on the trial's base, sizing the whole design touched 5.73% of the
+  instances, and the limit is 5%; limited, round 1 resized 67 (0.14%)
+  and the revision met 11.111 ns by 0.119 ns at sign-off.
+- The layout tool's own commands and options stand behind procedures in
+  ``tools/layout_options.tcl``; the layout scripts keep to OpenROAD's
+  commands. The flow so committed rebuilt the trial's base and revision
+  byte for byte.
+
+2. Release 1.2
 ==============
 
 Release 1.2 redesigns the ``clk_core`` tree, measures the block's power
@@ -20,7 +45,7 @@ commit ``01a6b70`` after the ``--record`` run R16::
     SIGNOFF PASS orthite_hdr_eco: 30 passed; not applicable: lock, rebuilt,
     levels, faults
 
-1.1 Changes from release 1.1
+2.1 Changes from release 1.1
 ----------------------------
 
 - Clock tree: each unit clock gate is copied for every 200 of its
@@ -47,7 +72,7 @@ commit ``01a6b70`` after the ``--record`` run R16::
   placement split the FFT pipeline across the middle macro row, which the
   placement's crossing check refuses. The RTL is release 1.1's.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The following table gives the sign-off figures against release 1.1's
@@ -77,7 +102,7 @@ clock power grows while the insertion falls (run R13). Of the standard
 cells' 45.92 mW, the clock tree and gates take 13.85 mW, the registers
 16.85 mW and the logic with the layout buffers 15.22 mW (run R16).
 
-1.3 Open items
+2.3 Open items
 --------------
 
 - The two missed targets of release 1.2. The tree's trunk strings a
@@ -90,7 +115,7 @@ cells' 45.92 mW, the clock tree and gates take 13.85 mW, the registers
   surviving mutants 26, 102, 103, 104 and 110, and the shift fit's rms of
   0.103 px.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 signs off both revisions: the 86 MHz base and the 90 MHz
@@ -100,7 +125,7 @@ views, the whole sign-off of both and every own check. The figures below
 come from that run, run R11, made with ``--release`` at commit
 ``63db88a`` after a ``--record`` run.
 
-2.1 Changes from release 1.0
+3.1 Changes from release 1.0
 ----------------------------
 
 - Synthesis times ``clk_core`` at the revision's 11.111 ns, so that the
@@ -129,7 +154,7 @@ come from that run, run R11, made with ``--release`` at commit
 Outline, macros, pins, grid, RTL, constraints and testbench are those of
 release 1.0.
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 The sign-off command gave these verdicts in run R11::
@@ -142,7 +167,7 @@ The sign-off command gave these verdicts in run R11::
 
 Every own check passed on both layouts (``runs/r11_release.rst``).
 
-2.3 The 90 MHz revision
+3.3 The 90 MHz revision
 -----------------------
 
 ECO round 1 at 11.111 ns resized 7 of the base's 46,627 instances
@@ -153,7 +178,7 @@ logic, clock tree, pins, outline, grid and macros unchanged. Setup slack
 is +0.151 ns at 11.111 ns and hold slack +0.129 ns at ff_n40C_1v95; the
 base has +0.637 ns at 11.627 ns and +0.129 ns.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - Estimates: the SRAM read paths, and with them the setup and hold
@@ -168,7 +193,7 @@ base has +0.637 ns at 11.627 ns and +0.129 ns.
   them, so that wire starts at logic. The row reader still spans the
   middle macro row (``build/orthite_hdr/place/crossings.txt``).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is the 86 MHz base block, signed off, with the 90 MHz timing
@@ -177,7 +202,7 @@ rebuilt from a clean checkout by ``make signoff``, which runs every stage
 to GDS and views, the whole sign-off of both and every own check. The
 figures below come from that run, run R09, made at commit ``2cf7376``.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 - RTL of the block (``rtl/``), frozen at commit ``bf84edc``, with the
@@ -194,7 +219,7 @@ figures below come from that run, run R09, made at commit ``2cf7376``.
 - The pin order (``flow/pin_order.csv``), given as a table in the
   integration notes, section 7.
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 The sign-off command gave these verdicts in run R09::
@@ -208,7 +233,7 @@ The sign-off command gave these verdicts in run R09::
 Every own check passed on both layouts (``runs/r09_release.rst``). The
 base is signed off; the revision is not.
 
-3.3 The 90 MHz revision
+4.3 The 90 MHz revision
 -----------------------
 
 The revision is made by one ECO round on the routed base: 22 instances
@@ -219,7 +244,7 @@ the own grid and macro check find the logic, clock tree, pins, outline,
 grid and macros unchanged. Two further rounds, with register sizing,
 like-pin swaps, copies and legal moves, changed no cell and were stopped.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 - ``orthite_hdr_eco:slack``: the 90 MHz revision misses 11.111 ns by

@@ -74,7 +74,11 @@ repair, and the revision would have been the base itself, which the
 sign-off's ``frozen`` check refuses (run R14). In release 1.1, round 1
 resized 7 of 46,627 instances from -0.012 ns
 (``runs/r11_release.rst``). Rounds 2 and 3 were not run
-on this base. On release 1.0's base, round 1 resized 22 of 48,601
+on this base. After release 1.2 the round's setup repair
+changes the cells of failing paths alone: on the base of trial R18 the
+whole-design sizing of release 1.2 touched 2,769 instances (5.73%), and
+the limited repair resized 67 (0.14%) and met 11.111 ns by 0.119 ns at
+sign-off (``runs/r18_trunk_trial.rst``). On release 1.0's base, round 1 resized 22 of 48,601
 instances and left the revision 0.109 ns short on a ripple carry of the
 radix-8 twiddle multiplier, and rounds 2 and 3 changed no cell
 (``runs/r08_eco_rounds.rst``).

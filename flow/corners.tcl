@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/settings.tcl
+source $::env(LAYOUT_OPTIONS)
 
 # Setup is repaired at the slow corner and hold at the fast one, so both
 # are loaded. The SRAM has a typical view only, which serves both.

@@ -109,13 +109,64 @@ if {$::env(CLOCK_TREE) eq "regional"} {
     clock_tree_synthesis \
         -root_buf  $regional_root_buffer \
         -buf_list  $regional_buffers \
-        -max_skew  $cts_max_skew
+        {*}[tool_tree_options $cts_max_skew 0]
 } else {
     clock_tree_synthesis \
         -root_buf  $cts_root_buffer \
         -buf_list  $cts_buffers \
-        -max_skew  $cts_max_skew \
-        -clone_clock_gates
+        {*}[tool_tree_options $cts_max_skew 1]
+}
+
+# ------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------
+
+# The builder strings fanout-1 buffers from the root to the first buffer
+# that branches. In release 1.2 the one between them stood at the die's
+# south edge, 707 um south of the buffer that it drove, and took a stage
+# of some 0.37 ns at ss (run R18). Where the branching buffer lies within
+# trunk_span of the root, the fanout-1 buffers between them are taken out
+# and the root drives it straight.
+if {$::env(CLOCK_TREE) eq "regional"} {
+    set port_iterms [[[$block findBTerm clk_core] getNet] getITerms]
+    if {[llength $port_iterms] != 1} {
+        error "clk_core drives [llength $port_iterms] pins, where the tree's root alone was expected"
+    }
+    set root [[lindex $port_iterms 0] getInst]
+    set chain {}
+    set inst $root
+    while 1 {
+        set loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} break
+        set next [[lindex $loads 0] getInst]
+        if {![regexp {__(clk)?buf_} [[$next getMaster] getName]]} break
+        lappend chain $next
+        set inst $next
+    }
+    lassign [$root getLocation] rx ry
+    lassign [$inst getLocation] lx ly
+    set span [expr {(abs($lx - $rx) + abs($ly - $ry)) * $um}]
+    puts [format "trunk: %s, then %d fanout-1 buffers to %s at %.1f um" \
+              [$root getName] [expr {max([llength $chain] - 1, 0)}] [$inst getName] $span]
+    if {[llength $chain] > 1 && $span <= $trunk_span} {
+        set root_net [[$root findITerm X] getNet]
+        set last_input [$inst findITerm A]
+        $last_input disconnect
+        foreach buffer [lrange $chain 0 end-1] {
+            set output [[$buffer findITerm X] getNet]
+            puts "trunk buffer taken out: [$buffer getName]"
+            odb::dbInst_destroy $buffer
+            if {[llength [$output getITerms]] == 0} {
+                odb::dbNet_destroy $output
+            }
+        }
+        $last_input connect $root_net
+    }
 }
 
 # ------------------------------------------------------------------
@@ -131,7 +182,7 @@ proc pin_offset {name} {
 # each one hangs alone on a long branch. The tree builder balances
 # these branches with the plain estimates, which leaves the far pins
 # 0.15 to 0.35 ns off the registers once extracted.
-set_extraction_rules_file $cts_rc_rules
+tool_extraction_rules $cts_rc_rules
 
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -187,7 +238,7 @@ set early_limit [expr {$::env(CLOCK_TREE) eq "regional" ? $regional_leaf_early_l
 delay_early_leaves $early_limit $sram_delay_cells -placement leaf_clock_delay
 
 # Timing repair goes back to the plain estimates of the other stages.
-set_estimate_model openroad
+tool_plain_estimates
 source $::env(RC_FILE)
 
 # ------------------------------------------------------------------

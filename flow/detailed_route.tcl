@@ -42,7 +42,12 @@ if {$sink_routed_limit > 0} {
     balance_routed_sinks $sink_routed_limit $sram_delay_cells
     read_spef -corner slow $results/route_slow.spef
 }
-repair_design
+# The scan enable and test mode are freed, as at global route, so that
+# their nets' slew is repaired too: under the functional case analysis
+# they are constants, which sign-off still judges (run R18).
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $routed_slew_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 set changed {}
 set locked {}

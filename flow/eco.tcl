@@ -103,29 +103,28 @@ global_route -start_incremental
 # Sizing and buffering, with pin swaps and copied gates where the round
 # allows them. Remapped cones, removed buffers and moves of other cells
 # would all touch cells that the round leaves alone, and the last gasp of
-# the repair may change the clock tree.
+# the repair may change the clock tree. The repair changes the cells of
+# failing paths alone: sizing the whole design for slack and area touched
+# 2,769 instances (5.73%) of one base (run R18). The layout tool's own
+# options stand in tools/layout_options.tcl.
 if {[dict get $moves area_per_period] > 0} {
-    set_opt_config -area_per_period [dict get $moves area_per_period]
+    tool_area_per_period [dict get $moves area_per_period]
 }
-set options [list -setup_margin $eco_setup_margin -skip_remap -skip_buffer_removal \
-                 -skip_placing_again -skip_last_gasp]
-if {![dict get $moves moves]} {
-    lappend options -skip_cell_moves
-}
+set options [list -setup_margin $eco_setup_margin -skip_buffer_removal -skip_last_gasp]
 if {![dict get $moves pin_swap]} {
     lappend options -skip_pin_swap
 }
 if {![dict get $moves clone]} {
     lappend options -skip_gate_cloning
 }
-lappend options -copy_registers [dict get $moves copy_registers]
+lappend options {*}[tool_eco_setup_options [dict get $moves copy_registers] [dict get $moves moves]]
 repair_design
 repair_timing -setup {*}$options
 
 
 # Hold covers the shift paths as well, as in the base flow.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_eco_hold_options]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # ------------------------------------------------------------------

@@ -24,7 +24,7 @@ FINAL_DIR     := $(BUILD)/final
 
 FLOW_HOME  ?= /opt/orfs/flow
 RC_FILE    := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-FLOW_FILES := flow/settings.tcl flow/open.tcl flow/flow.mk tools/layout.mk
+FLOW_FILES := flow/settings.tcl flow/open.tcl flow/flow.mk tools/layout.mk $(LAYOUT_OPTIONS)
 
 # Every layout stage of the base times clk_core at its own 86 MHz period,
 # and no stage repairs against a shorter one; repair keeps the setup
@@ -46,6 +46,7 @@ LAYOUT_ENV = DESIGN=$(DESIGN) \
              SDC_FILE=$(FUNC_SDC) \
              CLK_CORE_PERIOD=$(LAYOUT_PERIOD) \
              RC_FILE=$(RC_FILE) \
+             LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) \
              RESULTS=$(@D)
 
 # ------------------------------------------------------------------

@@ -37,7 +37,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # corner too; their wires are slower than the fast extraction's, which
 # the hold margin covers.
 global_route -start_incremental
-set_extraction_rules_file $cts_rc_rules
+tool_extraction_rules $cts_rc_rules
 estimate_parasitics -global_routing
 
 # The regional tree's leaves are balanced once more on global routes,

@@ -101,6 +101,9 @@ set tie_cell            sky130_fd_sc_hd__conb_1
 set cts_root_buffer     sky130_fd_sc_hd__clkbuf_16
 set cts_buffers         {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew        0.300
+# The fanout-1 buffers of the trunk are taken out where the first buffer
+# that branches lies within this Manhattan distance of the root, in um.
+set trunk_span          1500
 
 # Size of every clock gate, taken before the tree is built
 set clock_gate_cell     sky130_fd_sc_hd__sdlclkp_4
@@ -133,6 +136,10 @@ set setup_margin        0.100
 # 1,390 um net that global routing read under the 0.5 ns limit came out
 # at 0.59 ns once routed (run R14).
 set route_slew_margin   20
+# Design repair on the routed wires' slow extraction keeps 15% of slew in
+# hand: sign-off read 0.518 ns on a scan-enable load that this extraction
+# read at 0.475 ns, 9% less (run R18).
+set routed_slew_margin  15
 set port_buffer_cell    sky130_fd_sc_hd__buf_1
 set hold_margin         0.150
 

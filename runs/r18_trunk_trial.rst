@@ -100,4 +100,7 @@ The trial is not signed off: neither the whole sign-off nor the
 equivalence, ``frozen`` check and own checks are not known. T4's changes
 follow release 1.2 in the flow (``flow/cts.tcl``,
 ``flow/detailed_route.tcl``, ``flow/eco.tcl``, ``flow/settings.tcl``) as
-the candidate of the next release.
+the candidate of the next release. The flow as committed, with the
+layout tool's own options moved behind procedures in ``tools/``, was
+built once more from synthesis's netlist: its final DEF and its ECO
+round's DEF have the same SHA-256 as T4's.
