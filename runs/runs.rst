@@ -206,3 +206,13 @@ without fill and taps.
      - ..
      - ..
      - ``r18_trunk_trial.rst``
+   * - R19
+     - record run of the candidate after release 1.2, both revisions SIGNOFF PASS
+     - 11.627 / 11.111
+     - +0.528 / +0.119
+     - 0 / 0
+     - +0.081
+     - 0
+     - 0
+     - 496,904
+     - ``r19_candidate_record.rst``
