@@ -48,3 +48,9 @@ proc tool_eco_hold_options {} {
 proc tool_area_per_period {percent} {
     set_opt_config -area_per_period $percent
 }
+
+# Option of the metal ECO's route: antenna cures by metal bridges alone,
+# since no cell may be added
+proc tool_metal_route_options {} {
+    return [list -bridge_antennas]
+}
