@@ -89,6 +89,9 @@ include tools/flow.mk
 -include flow/flow.mk
 -include flow/signoff.mk
 -include flow/eco.mk
+-include flow/stepping_b.mk
+-include flow/metal_eco.mk
+-include flow/spare_checks.mk
 
 .PHONY: all lint synth eq early run-pictures clean FORCE
 

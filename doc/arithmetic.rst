@@ -249,14 +249,19 @@ the long pixel approaches clipping.
    r   = |min(Ss, 4095) - L|                        L = long[y + 4][x + 4]
    g   = 16                                         if r <= ghost_thr
        = max(0, 16 - ((r - ghost_thr) >> ghost_shift))   otherwise
-   s   = clamp((L - sat_knee) >> 4, 0, 16)          (signed)
+   s   = clamp((L - sat_knee) >> 4, 0, 16)          (signed; stepping A)
+   s   = 16                           if L = 4095   (stepping B)
+       = clamp((L - sat_knee) >> 4, 0, 16)          otherwise
    w   = s + (((16 - s) (g >> 1)) >> 4)
    hdr = (Ss w + L (16 - w) + 8) >> 4
 
 Where the exposures agree and L is below the knee, the two are averaged
 (w = 8). Where they disagree, the long pixel is kept. Note that a clipped
-long pixel (4095) reaches s = 15 at the reset knee of 3840, so it still
-carries 1/16 of the output. A knee of 3839 or less gives it s = 16.
+long pixel (4095) reaches s = 15 at the reset knee of 3840 in stepping A,
+so it still carries 1/16 of the output, and a knee of 4095 gives it s = 0.
+A knee of 3839 or less gives it s = 16. Stepping B gives a clipped long
+pixel s = 16 at every knee (specification, section 10.1), so w = 16 and
+the output is the scaled short pixel alone.
 
 6.3 Rounding
 ------------

@@ -156,7 +156,7 @@ states. They are listed in the following table.
 =======  ========  ======  ===========  ===================================================
 Offset   Name      Access  Reset        Fields
 =======  ========  ======  ===========  ===================================================
-0x000    ID        RO      0x4F485231   Block identifier
+0x000    ID        RO      0x4F485231   Block identifier (0x4F485232 in stepping B)
 0x004    CTRL      RW      0x00000001   [0] enable: 0 holds off the start of new windows
 0x008    RATIO     RW      0x00000100   [12:0] exposure ratio, unsigned 5.8
 0x00C    GHOST     RW      0x00020040   [11:0] threshold, [19:16] slope shift

@@ -330,7 +330,15 @@ stays as frozen.
 clock gate is copied once for each region of at most 200 of its
 registers, found by halving the registers' spread along its longer side
 at the median, and each copy stands at the centre of its region; the
-copies share the gate's enable and test inputs. The tree builder then
+copies share the gate's enable and test inputs. The region size follows
+from the tree's leaves rather than from the best row of the sweep of run
+R13, whose rows moved by up to 0.3 ns of insertion with small changes of
+the placement. A leaf buffer drives about 25 registers within the
+150 ps clock-slew limit at tt (most leaves of run R20 drive 21 to 28), so
+a copy with at most 200 registers needs about eight leaves, which the
+gate drives as one level with no buffer level between. A larger region
+adds that level, and a smaller one adds copies whose trunks the builder
+must balance. The tree builder then
 builds the tree of buf cells over the copies, the SRAM capture gates, the
 free registers and the SRAM clock pins, so a gated tree of one or two
 levels hangs where the trunk reaches its region instead of a full tree
@@ -421,3 +429,113 @@ R5-5 to R5-7); they saved about 2.0 mW of register power (run R14). With
 that netlist, however, placement split the FFT pipeline across the middle
 macro row, which the placement stage's crossing check refuses (R4-1), so
 the RTL of this release is that of ``bf84edc``.
+
+10. Steppings
+=============
+
+The block is made in the steppings of the following table. Each stepping
+keeps the ports, the register map and the reset values of the base, so a
+software driver tells them apart by the ID register alone.
+
+================  ==========  ===========  ==============================================
+Layout            Stepping    clk_core     Made by
+================  ==========  ===========  ==============================================
+orthite_hdr       A           11.627 ns    the full flow, with spare cells (section 11)
+orthite_hdr_eco   A           11.111 ns    timing ECO rounds on the routed base
+orthite_hdr_fix   B           11.627 ns    a metal-only functional ECO on the routed base
+================  ==========  ===========  ==============================================
+
+10.1 Change of stepping B
+-------------------------
+
+Stepping B makes two changes, and nothing else in the function, the
+weights or the blend differs from stepping A.
+
+1. Saturation weight. A long pixel at full scale (L = 4095) gets s = 16 at
+   every saturation knee, so a clipped long pixel carries no weight in the
+   HDR output. In stepping A it gets s = 15 at the reset knee of 3840, so
+   1/16 of its clipped value still reaches the output, and s = 0 at a knee
+   of 4095, where it is blended like any unclipped pixel. A clipped pixel
+   says nothing of the scene above full scale, so the short exposure alone
+   must give the output there.
+2. Identifier. ID reads ``0x4F485232`` in stepping B and ``0x4F485231`` in
+   stepping A, so software can tell whether change 1 is present.
+
+In the RTL, change 1 is a new first term of the saturation weight's
+register (``diff_sat`` in ``orthite_warp_blend``), which is loaded with 16
+when the long pixel is 4095, and change 2 is the value of ``ID_VALUE``.
+The change is kept as patches to the RTL, the model and the testbench in
+``eco/stepping_b/``, which make applies to a copy of the project, so the
+base's sources stay those of stepping A.
+
+Note that where the short pixel is at full scale too (Ss = L = 4095) the
+output is 4095 in both steppings, so a test of change 1 needs short pixels
+that differ from the long ones.
+
+11. Spare cells
+===============
+
+A late change of function is made in metal alone, on spare gates placed
+in the base. The spare cells stand in groups on a regular grid over every
+logic band, placed after the first global placement and before repair, the
+clock tree and routing, and fixed for every later stage
+(``flow/spares.tcl``). Every group holds the mix of the following table,
+named ``spare_gNNN_KIND_K``. Its inputs are tied low to the group's own
+``conb_1`` and its outputs are open, so no spare switches, and none is a
+load of a timed net. The flop's clock is tied too, so the tree builder
+never sees it, and it lies outside the scan chains. The logic cells are
+``dont_touch``; the flop is not, because a ``dont_touch`` flop stops the
+tree builder.
+
+=================  =====  ===============================================
+Cell               Count  Use in a change
+=================  =====  ===============================================
+``inv_2``          4      polarity, and repeaters of a long patch net
+``nand2_2``        2      gating and two-input terms
+``nor2_2``         2      gating and two-input terms
+``and3_2``         1      three-input terms
+``and4_2``         1      wide compares, four bits a cell
+``or3_2``          1      wide zero tests and an OR with a tied input
+``or4_2``          1      wide zero tests, four bits a cell
+``mux2_2``         1      a select, or gating with a tied input
+``sdfxtp_1``       1      a new register, stitched into a chain if used
+``diode_2``        2      antenna repair of rerouted nets
+``conb_1``         1      the group's tie cell, both levels
+=================  =====  ===============================================
+
+The mix follows what late changes of this block are: a decode of a value
+on a 12-bit pixel or address bus (three 4-input cells and a 3-input one),
+the gating of a register field of up to five bits (an inverter and a
+two-input gate a bit), and a few repeaters where the change must cross
+the die, as the read data of the register file does from its decode at
+the west edge to its registers (section 10.1). The tie cell stands
+between the two diodes, a free site from each, because ``conb_1`` breaks
+npc.2 beside some logic cells and a diode has no poly.
+
+The pitch follows from the slew limit of 0.5 ns at ss_100C_1v60. A net of
+the base that the change reads was sized for its own load, and a drive-1
+buffer or register reaches only some 50 um more within the limit, so a
+group must stand that close to most logic. The groups therefore stand
+every 100 um along each band and every 108.1 um across, a sixth of the
+macro-row pitch of 648.6 um, so that lines of groups also fall into the
+gaps between the macros. A point within 15 um of a macro gets no group.
+The grid gives at most 104 um from any point of a logic band to its
+nearest group, and the placed base has every register of ``clk_core`` and
+``clk_apb`` within 200 um of a full group (``make check-spares``).
+
+The groups of the release 1.3 base are given in the following table
+(run R20).
+
+==================================  ==========================
+Figure                              Value
+==================================  ==========================
+Groups                              366
+Spare cells                         6,222
+Spare area                          43,962 um2
+Pitch                               100 x 108.1 um
+Farthest register from a full group 88.3 um
+==================================  ==========================
+
+A drive-2 spare reaches some 150 um within the slew limit, and a
+``nor2_2``, with two transistors in series, some 100 um, so the metal ECO
+strings an even number of spare inverters along a longer patch net.

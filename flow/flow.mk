@@ -16,6 +16,7 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PDN_DIR       := $(BUILD)/pdn
 GPLACE_DIR    := $(BUILD)/global_place
 SCAN_DIR      := $(BUILD)/scan
+SPARE_DIR     := $(BUILD)/spares
 PLACE_DIR     := $(BUILD)/place
 CTS_DIR       := $(BUILD)/cts
 GRT_DIR       := $(BUILD)/grt
@@ -118,12 +119,21 @@ $(SCAN_DIR)/inputs.sha256: FORCE $(GPLACE_DIR)/global_place.odb
 $(SCAN_DIR)/scan.odb: $(SCAN_DIR)/inputs.sha256
 	$(LAYOUT_ENV) INPUT_DB=$(GPLACE_DIR)/global_place.odb $(LAYOUT_PLACE) flow/scan.tcl 2>&1 | tee $(@D)/scan.log
 
-$(PLACE_DIR)/inputs.sha256: FORCE $(SCAN_DIR)/scan.odb
-	@python3 scripts/stamp.py $@ $(SCAN_DIR)/scan.odb $(FUNC_SDC) flow/place.tcl $(FLOW_FILES) \
+# Spare groups stand on their grid before repair and detailed placement,
+# so every later stage works around them.
+$(SPARE_DIR)/inputs.sha256: FORCE $(SCAN_DIR)/scan.odb
+	@python3 scripts/stamp.py $@ $(SCAN_DIR)/scan.odb $(FUNC_SDC) flow/spares.tcl $(FLOW_FILES) \
+	    -- LAYOUT_PERIOD=$(LAYOUT_PERIOD)
+
+$(SPARE_DIR)/spares.odb: $(SPARE_DIR)/inputs.sha256
+	$(LAYOUT_ENV) INPUT_DB=$(SCAN_DIR)/scan.odb $(LAYOUT) flow/spares.tcl 2>&1 | tee $(@D)/spares.log
+
+$(PLACE_DIR)/inputs.sha256: FORCE $(SPARE_DIR)/spares.odb
+	@python3 scripts/stamp.py $@ $(SPARE_DIR)/spares.odb $(FUNC_SDC) flow/place.tcl $(FLOW_FILES) \
 	    -- LAYOUT_PERIOD=$(LAYOUT_PERIOD)
 
 $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/inputs.sha256
-	$(LAYOUT_ENV) INPUT_DB=$(SCAN_DIR)/scan.odb $(LAYOUT_PLACE) flow/place.tcl 2>&1 | tee $(@D)/place.log
+	$(LAYOUT_ENV) INPUT_DB=$(SPARE_DIR)/spares.odb $(LAYOUT_PLACE) flow/place.tcl 2>&1 | tee $(@D)/place.log
 
 $(PLACED_DEF): $(PLACE_DIR)/placed.odb
 

@@ -35,8 +35,25 @@ check_placement -verbose
 # Checks and results
 # ------------------------------------------------------------------
 
-if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks]} {
     error "the constraints leave endpoints, clocks or loops unchecked"
+}
+
+# Spare flops have their clocks tied, so they are the only register pins
+# that may lack a clock.
+set spare_flops [llength [get_cells -quiet spare_*_sdfxtp_*]]
+tee -quiet -file $results/unclocked.txt {check_setup -verbose -no_clock}
+set unclocked 0
+foreach line [split [exec cat $results/unclocked.txt] \n] {
+    if {[regexp {^\s+(\S+)$} $line -> pin]} {
+        if {![string match spare_*_sdfxtp_*/CLK $pin]} {
+            error "register pin $pin has no clock"
+        }
+        incr unclocked
+    }
+}
+if {$unclocked != $spare_flops} {
+    error "$unclocked unclocked register pins listed, against $spare_flops spare flops"
 }
 
 # Every supply pin of every instance must sit on VDD or VSS.

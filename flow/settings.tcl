@@ -87,6 +87,30 @@ set place_density       0.55
 # (specification, floorplan).
 set load_guides         {u_fft.u_stage* u_fft.u_twiddle* u_fft.input_* u_fft.out_*}
 
+# Spare groups stand on a grid of 140 um by a third of the macro-row
+# pitch, so three lines of groups fall in each period of logic band and
+# macro row, and the lines in the macro rows reach into the gaps between
+# the macros. Points inside a macro and its keep-out get no group. Every
+# register must lie within spare_reach of a full group (specification,
+# section 11).
+set spare_mix {
+    conb_1   1
+    inv_2    4
+    nand2_2  2
+    nor2_2   2
+    and3_2   1
+    and4_2   1
+    or3_2    1
+    or4_2    1
+    mux2_2   1
+    sdfxtp_1 1
+    diode_2  2
+}
+set spare_pitch_x      100.0
+set spare_pitch_y      108.1
+set spare_keepout      15.0
+set spare_reach        200.0
+
 # Scan chains per clock, ordered over bands of this height
 set scan_chains         {clk_core {0 1 2 3 4 5 6 7} clk_apb {8}}
 set scan_band           40.0

@@ -139,7 +139,7 @@ $(EQ_PLACE_DIR)/eq.log: $(EQ_PLACE_DIR)/inputs.sha256
 # Coverage runs from the RTL freeze on.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DIR            := $(BUILD)/ci
-CI_STEPS          := model-test ci-signoff place eq eq-place early check-floorplan check-grid-selftest eco-touched-selftest
+CI_STEPS          := model-test ci-signoff place eq eq-place early check-floorplan check-grid-selftest eco-touched-selftest ci-fix spare-selftests fix-patch-eq-selftest
 
 # Steps and stages run in a new make of the same top-level makefile.
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -169,37 +169,47 @@ ci:
 # Full sign-off
 # ------------------------------------------------------------------
 
-# Every stage of both revisions to GDS and views, the whole sign-off run on
-# the base and on the 90 MHz revision, then the own checks on each layout
-# and the grid and macro check of the revision against the base.
-# SIGNOFF OPEN leaves the block unsigned without failing the target,
+# Every stage of the three layouts to GDS and views, the whole sign-off
+# run on the base, the 90 MHz revision and stepping B, then the own checks
+# on each layout: scan, four-state, clocks and targets on all three, the
+# grid and macro check of both ECOs against the base, the spare groups of
+# the base, and the front-end layers and rerouted nets of stepping B.
+# SIGNOFF OPEN leaves a layout unsigned without failing the target,
 # because its misses are the pending rows.
-SIGNOFF_STAGES ?= all gds views eco eco-gds eco-views eco-eq
+SIGNOFF_STAGES ?= all gds views eco eco-gds eco-views eco-eq fix-src fix-synth fix fix-gds fix-views fix-endpoints
 SIGNOFF_FLAGS  ?=
 OWN_RESULTS    := scan_shift xcheck clocks targets
 ECO_CHECK_DIR  := $(BUILD)/eco/checks
+FIX_OWN_DIR    := $(FIX_BUILD)/checks
+SPARE_RESULTS  := $(PLACE_DIR)/check_spares $(FIX_OWN_DIR)/check_grid $(FIX_OWN_DIR)/gds_front \
+                  $(FIX_OWN_DIR)/fix_targets
 
 signoff:
 	$(SUBMAKE) $(SIGNOFF_STAGES)
 	mkdir -p $(CHECK_DIR)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || true
 	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff 2>&1 | tee $(CHECK_DIR)/signoff_eco.log || true
-	rm -f $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result).txt $(ECO_CHECK_DIR)/$(result).txt)
+	$(FIX_SIGNOFF) $(SIGNOFF_FLAGS) --out $(FIX_BUILD)/signoff 2>&1 | tee $(CHECK_DIR)/signoff_fix.log || true
+	rm -f $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result).txt $(ECO_CHECK_DIR)/$(result).txt \
+	      $(FIX_OWN_DIR)/$(result).txt) $(addsuffix .txt,$(SPARE_RESULTS))
 	rm -f $(BUILD)/eco/check_grid.txt
 	$(SUBMAKE) -k own-checks CHECK_DEF=$(FINAL_DEF) || true
 	$(SUBMAKE) -k own-checks CHECK_DEF=$(BUILD)/eco/eco.def CHECK_DIR=$(ECO_CHECK_DIR) || true
+	$(SUBMAKE) -k own-checks CHECK_DEF=$(FIX_FINAL)/final.def CHECK_DIR=$(FIX_OWN_DIR) || true
 	$(SUBMAKE) eco-check-grid || true
+	$(SUBMAKE) fix-check-grid check-spares check-gds-front check-fix-targets || true
 	$(SUBMAKE) power-tables || true
 	rm -f $(CHECK_DIR)/release_targets.txt
 	$(SUBMAKE) check-release-targets || true
 	@echo; \
 	failed=0; \
-	for result in $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result) $(ECO_CHECK_DIR)/$(result)) \
+	for result in $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result) $(ECO_CHECK_DIR)/$(result) \
+	                $(FIX_OWN_DIR)/$(result)) $(SPARE_RESULTS) \
 	              $(BUILD)/eco/check_grid $(CHECK_DIR)/release_targets; do \
 	    if [ -f $$result.txt ]; then echo "own check $$result passed"; \
 	    else echo "own check $$result FAILED"; failed=1; fi; \
 	done; \
-	for log in signoff signoff_eco; do \
+	for log in signoff signoff_eco signoff_fix; do \
 	    verdict=$$(tail -n 1 $(CHECK_DIR)/$$log.log); \
 	    echo "$$log: $$verdict"; \
 	    case "$$verdict" in \
