@@ -93,7 +93,7 @@ $(FIX_FINAL)/spliced.odb: $(FIX_FINAL)/spliced.def flow/def_to_db.tcl
 fix: $(FIX_FINAL)/final.odb
 
 $(FIX_FINAL)/final.odb: $(FIX_FINAL)/spliced.odb flow/metal_finish.tcl $(ROUTE_FILES) $(FAST_LIB)
-	$(CORNER_ENV) $(RC_RULES_ENV) INPUT_DB=$< CLK_CORE_PERIOD=$(LAYOUT_PERIOD) \
+	$(CORNER_ENV) $(RC_RULES_ENV) INPUT_DB=$< CLK_CORE_PERIOD=$(LAYOUT_PERIOD) TOUCHED_NETS=$(METAL_DIR)/touched_nets.txt \
 	    $(LAYOUT) flow/metal_finish.tcl 2>&1 | tee $(@D)/metal_finish.log
 
 $(FIX_FINAL)/final.def $(FIX_FINAL)/final.v $(FIX_FINAL)/final_slow.spef: $(FIX_FINAL)/final.odb

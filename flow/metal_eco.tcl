@@ -129,10 +129,13 @@ foreach inst [$block getInsts] {
 
 # Fixed ends of each gate: a base net that it reads, which the router
 # joins at its nearest pin, and a register that it drives. A base driver
-# was sized for its old load alone, so its extra wire weighs three times
+# was sized for its old load alone, so its extra wire weighs five times
 # an internal net's.
-# A signal may be read from its own net or from any net that a buffer of
-# it drives, so each pin place carries its net.
+# An APB input may be read from the port buffer's net or from any net
+# that a buffer of it drives, so each pin place carries its net. A
+# register's output is read from its own net: a repair buffer behind it
+# may already drive a large load (an inv_6 behind a clkbuf_1 read 0.49 ns
+# with a spare on its net).
 proc tap_nets {net {depth 0}} {
     set nets [list $net]
     if {$depth < 3} {
@@ -147,21 +150,32 @@ proc tap_nets {net {depth 0}} {
     }
     return $nets
 }
+# Wire on a weak driver counts for more: each place carries the factor
+# 2 / drive of its net's driver (1 for a port).
+proc drive_factor {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {_(\d+)$} [[[$iterm getInst] getMaster] getName] -> drive]} {
+            return [expr {2.0 / max($drive, 1)}]
+        }
+    }
+    return 1.0
+}
 proc pin_places {nets} {
     set places {}
     foreach net $nets {
+        set factor [drive_factor $net]
         foreach iterm [$net getITerms] {
             if {$iterm in [dict values $::outputs]} continue
-            lappend places [list {*}[centre [$iterm getInst]] $net]
+            lappend places [list {*}[centre [$iterm getInst]] $net $factor]
         }
         foreach bterm [$net getBTerms] {
             set box [$bterm getBBox]
-            lappend places [list [$box xCenter] [$box yCenter] $net]
+            lappend places [list [$box xCenter] [$box yCenter] $net $factor]
         }
     }
     return $places
 }
-set tap_weight      3
+set tap_weight      5
 set register_weight 2
 set fixed_points {}
 set tap_places {}
@@ -171,7 +185,7 @@ foreach gate $gates {
     set ends {}
     dict for {pin net} $connections {
         if {[dict exists $inputs $net]} {
-            set nets [expr {[string match *_next_a* $net] ? [list [dict get $inputs $net]] : [tap_nets [dict get $inputs $net]]}]
+            set nets [expr {[string match apb_* $net] ? [tap_nets [dict get $inputs $net]] : [list [dict get $inputs $net]]}]
             lappend ends [list [pin_places $nets] $tap_weight]
             dict set tap_places $name $net [pin_places $nets]
         } elseif {[dict exists $outputs $net]} {
@@ -188,8 +202,11 @@ foreach gate $gates {
 proc nearest {places x y} {
     set best {}
     foreach place $places {
-        lassign $place px py net
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        lassign $place px py net factor
+        if {$factor eq ""} {
+            set factor 1.0
+        }
+        set distance [expr {$factor * (abs($px - $x) + abs($py - $y))}]
         if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $px $py $net]
         }
@@ -255,6 +272,23 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach name $order {
         give_back $name
         take_spare $name [best_spare $name]
+    }
+
+    # Two gates of one kind change spares where that shortens the wire of
+    # both together.
+    foreach first $order {
+        foreach second $order {
+            if {$first eq $second || [dict get $gate_kind $first] ne [dict get $gate_kind $second]} continue
+            set spare_a [lindex [dict get $chosen $first] 0]
+            set spare_b [lindex [dict get $chosen $second] 0]
+            set now [expr {[gate_cost $first $spare_a] + [gate_cost $second $spare_b]}]
+            dict set chosen $first [list $spare_b]
+            dict set chosen $second [list $spare_a]
+            if {[gate_cost $first $spare_b] + [gate_cost $second $spare_a] >= $now} {
+                dict set chosen $first [list $spare_a]
+                dict set chosen $second [list $spare_b]
+            }
+        }
     }
 }
 

@@ -53,3 +53,24 @@ read_spef -corner fast $results/final_fast.spef
 
 write_summary $results/final.txt "Stepping B, clk_core at $::clk_core_period ns, extracted parasitics" \
     [list [list "router DRC markers" $drc_markers]]
+
+# Sign-off has read slews up to 9% above this extraction (run R18), so the
+# pins of the rerouted nets keep 10% of the limit in hand.
+set touched {}
+foreach name [split [string trim [exec cat $::env(TOUCHED_NETS)]] \n] {
+    dict set touched [string map {\\ {}} $name] 1
+}
+set_max_transition 0.45 [current_design]
+with_output_to_variable slew_text { report_check_types -max_slew -violators -corner slow }
+set slew_misses {}
+foreach line [split $slew_text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {[llength $net] == 1 && [dict exists $touched [get_full_name $net]]} {
+        lappend slew_misses "$pin_name $slew"
+    }
+}
+puts "rerouted pins over 0.45 ns of slew: [llength $slew_misses]"
+if {[llength $slew_misses] > 0} {
+    error "pins of rerouted nets over 0.45 ns of slew: [join $slew_misses {, }]"
+}
