@@ -1,3 +1,4 @@
+diff -ru a/tb/orthite_hdr_tb.sv b/tb/orthite_hdr_tb.sv
 --- a/tb/orthite_hdr_tb.sv
 +++ b/tb/orthite_hdr_tb.sv
 @@ -41,7 +41,7 @@
@@ -9,7 +10,7 @@
    localparam logic [31:0] CTRL_RESET  = 32'h0000_0001;
    localparam logic [31:0] RATIO_RESET = 32'h0000_0100;
    localparam logic [31:0] GHOST_RESET = 32'h0002_0040;
-@@ -259,6 +259,23 @@
+@@ -259,6 +259,24 @@
      return int'(segment_mem[segment * SEGMENT_WORDS + 6]);
    endfunction
  
@@ -27,13 +28,14 @@
 +        end
 +      end
 +    end
-+    return "tests/cases/bench";
++    $fatal(1, "the bench data folder can't be found from %s", source);
++    return "";
 +  endfunction
 +
    function automatic int plan_kind(input int entry);
      return int'(plan_mem[entry][31:28]);
    endfunction
-@@ -1187,24 +1204,71 @@
+@@ -1187,24 +1205,71 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -112,7 +114,7 @@
  
      // Both resets are asserted just after time zero, from whatever state
      // the design starts in. The reset_min run holds them for the minimum
-@@ -1262,6 +1326,10 @@
+@@ -1262,6 +1327,10 @@
          run_plan();
        end
  
