@@ -4,7 +4,7 @@
 
 include tools/metal_eco.mk
 
-.PHONY: fix fix-gds fix-views fix-endpoints fix-signoff fix-patch-eq fix-patch-eq-selftest fix-check-grid
+.PHONY: fix fix-gds fix-views fix-endpoints fix-signoff fix-patch-eq fix-patch-eq-selftest fix-check-grid fix-picture
 
 # ------------------------------------------------------------------
 # Folders and inputs
@@ -64,7 +64,7 @@ $(METAL_DIR)/patched.def: $(METAL_DIR)/inputs.sha256
 	$(LAYOUT_ENV) INPUT_DB=$(FINAL_DIR)/final.odb PATCH_NETLIST=$(PATCH_GATES) CHANGED_POINTS=$(FIX_CHANGED) \
 	    $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(@D)/metal_eco.log
 
-$(METAL_DIR)/touched_nets.txt $(METAL_DIR)/changed_endpoints.txt: $(METAL_DIR)/patched.def
+$(METAL_DIR)/touched_nets.txt $(METAL_DIR)/changed_endpoints.txt $(METAL_DIR)/spares_used.txt: $(METAL_DIR)/patched.def
 
 # ------------------------------------------------------------------
 # Rerouted nets
@@ -148,3 +148,15 @@ $(FIX_BUILD)/checks/check_grid.txt: $(FIX_FINAL)/final.odb $(FINAL_DIR)/final.od
 	python3 scripts/check_grid_macros.py --base $(FINAL_DIR)/final.def --revision $(FIX_FINAL)/final.def \
 	    2>&1 | tee $@.part
 	mv $@.part $@
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+# Spares used by part and rerouted wires by layer, over the layout
+fix-picture: $(FIX_FINAL)/eco.png
+
+$(FIX_FINAL)/eco.png: $(FIX_FINAL)/final.odb $(METAL_DIR)/spares_used.txt scripts/eco_picture.py scripts/unit_picture.py
+	python3 scripts/eco_picture.py --def $(FIX_FINAL)/final.def --lef $(CELL_RUN_LEF) $(SRAM_RUN_LEF) \
+	    --touched $(METAL_DIR)/touched_nets.txt --used $(METAL_DIR)/spares_used.txt \
+	    --out $@ --title 'orthite_hdr stepping B, metal-only ECO'
