@@ -13,7 +13,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second reading of the plan added cases R2-1 to
 R2-3, a reading of release 1.0's placement and reports added R4-1 and
 R4-2, a reading of release 1.1 added R5-1 to R5-4, and a reading of the RTL
-change of release 1.2 against the old RTL added R5-5 to R5-7. Each finding is listed in the following table with its severity, the
+change of release 1.2 against the old RTL added R5-5 to R5-7. A reading of
+release 1.2 and of the flow after it added R6-1 to R6-3, and a reviewer
+who had only the requirements, the specification and stepping B's
+patches added R6-4 to R6-11. Each finding is listed in the following table with its severity, the
 fix and the test or run that covers it. The status column says whether that
 test or run has been carried out on the design as it stands.
 
@@ -228,3 +231,102 @@ test or run has been carried out on the design as it stands.
        logic with the change.
      - Specification, sections 7 to 9.
      - Change taken back in this release; the specification records it
+   * - R6-1
+     - The base had no spare cells, so a late fix of any function needed
+       every mask again.
+     - Serious
+     - 366 spare groups of 17 cells on a 100 x 108.1 um grid, placed and
+       fixed after global placement; stepping B made by a metal-only ECO
+       on them.
+     - ``make check-spares``; sign-off of ``orthite_hdr_fix`` with
+       ``frozen`` (base layers); ``make check-gds-front``; run R20.
+     - Passed in R20 (record run)
+   * - R6-2
+     - The power row gave run R19's 45.59 mW as its best figure, though
+       the lowest standard-cell power on a signed-off layout is release
+       1.1's 42.23 mW.
+     - Minor
+     - The row gives 42.23 mW (run R12) as the best figure, with what
+       limits it.
+     - ``signoff/pending``.
+     - Fixed
+   * - R6-3
+     - The region size of 200 registers per gate copy rested on the best
+       row of one sweep whose rows moved by up to 0.3 ns with small input
+       changes.
+     - Minor
+     - The specification derives the size from the leaves' fanout; the
+       1.3 base reports insertion and spread at every corner again.
+     - Specification, section 6; own clock check, run R20.
+     - Passed in R20 (record run)
+   * - R6-4
+     - The 90 MHz revision, which the requirements place in the next
+       stepping, does not carry stepping B's change.
+     - Serious
+     - Release 1.3 makes stepping B at 86 MHz only, as planned; the
+       specification and the integration notes say which layout behaves
+       how, and a 90 MHz layout of stepping B stays open.
+     - Specification, section 10; integration notes.
+     - Open
+   * - R6-5
+     - The specification named ``diff_sat`` as the changed register, while
+       the RTL patch changes ``horizontal_sat`` from ``diff_long``.
+     - Minor
+     - Text corrected, with the reason for the later register; both are
+       loaded in the same cycle and neither has an enable, so the outputs
+       are the same.
+     - ``equiv`` of stepping B against the patched RTL; bench of stepping
+       B.
+     - Passed (R20)
+   * - R6-6
+     - The patch's own comment claimed fewer groups than the gates need,
+       and the repeaters that the ECO adds are outside the hand-mapped
+       patch, so the patch's own proof does not cover them.
+     - Minor
+     - Comment corrected; the layout's netlist, repeaters included, is
+       proved against the synthesized patched RTL by sign-off's
+       ``equiv``.
+     - ``make fix-patch-eq``; sign-off ``equiv`` of ``orthite_hdr_fix``.
+     - Passed (R20)
+   * - R6-7
+     - A register's next-state net, sized for its old load, might break
+       the slew limit once it also drives a spare 50 um or more away.
+     - Serious
+     - The ECO weighs wire on base nets by their drivers' strength and
+       stops if a rerouted pin reads over 0.45 ns; trials at 0.49 and
+       0.5002 ns (sign-off) were mapped anew.
+     - ``flow/metal_finish.tcl``; sign-off ``electrical`` of
+       ``orthite_hdr_fix``.
+     - Passed in R20 (record run)
+   * - R6-8
+     - The ID change adds gates to the read data's next-state path of
+       ``clk_apb``, whose slack was unknown.
+     - Minor
+     - Slack at the changed registers is reported before and after.
+     - ``make fix-endpoints``; sign-off ``slack``, run R20.
+     - Passed: +2.5 ns setup at the read data registers
+   * - R6-9
+     - The directed tests leave gaps: knee 0 gives the same output in both
+       steppings, pixels 4080 to 4094 do not test every upper bit of the
+       compare on its own, and no read tests the write strobe's term of
+       the ID decode.
+     - Minor
+     - Listed; the function is proved by ``equiv`` against the patched RTL,
+       which covers every input.
+     - Sign-off ``equiv`` and ``mutants`` of ``orthite_hdr_fix``.
+     - Open as test gaps
+   * - R6-10
+     - The 6,222 spares serve no function in stepping A, and the spare
+       flops stand outside the scan chains with their clocks tied.
+     - Note
+     - Spares are layout cells for late changes, left out of the chains by
+       name as planned; the RTL keeps every cell serving the function.
+     - Own scan shift check of both layouts.
+     - Accepted
+   * - R6-11
+     - The patched testbench fell back to the base's data folder when it
+       could not find its own from its path.
+     - Minor
+     - It stops with an error instead.
+     - Bench of ``orthite_hdr_fix`` (``make ci-fix``).
+     - Fixed

@@ -433,9 +433,12 @@ the RTL of this release is that of ``bf84edc``.
 10. Steppings
 =============
 
-The block is made in the steppings of the following table. Each stepping
-keeps the ports, the register map and the reset values of the base, so a
-software driver tells them apart by the ID register alone.
+The block is made in the layouts of the following table. Each keeps the
+ports, the register map and the reset values of the base, the ID aside,
+so a software driver tells the steppings apart by the ID register alone.
+The 90 MHz revision, which belongs to the next stepping of the sensor
+product, is made from the base and so has stepping A's function; a
+90 MHz layout of stepping B is not made in release 1.3.
 
 ================  ==========  ===========  ==============================================
 Layout            Stepping    clk_core     Made by
@@ -461,9 +464,15 @@ weights or the blend differs from stepping A.
 2. Identifier. ID reads ``0x4F485232`` in stepping B and ``0x4F485231`` in
    stepping A, so software can tell whether change 1 is present.
 
-In the RTL, change 1 is a new first term of the saturation weight's
-register (``diff_sat`` in ``orthite_warp_blend``), which is loaded with 16
-when the long pixel is 4095, and change 2 is the value of ``ID_VALUE``.
+In the RTL, change 1 is a new term of the saturation weight's second
+register (``horizontal_sat`` in ``orthite_warp_blend``), which is loaded
+with 16 when the long pixel of the same stage (``diff_long``) is 4095,
+and change 2 is the value of ``ID_VALUE``. ``diff_long`` and ``diff_sat``
+are loaded from ``gather_long`` in the same cycle and neither has an
+enable, so the rule gives the same output as one on ``diff_sat``; it
+stands one register later because there both of its inputs are register
+outputs, which a spare gate can read over a longer wire than the weak
+gates that drive ``diff_sat``.
 The change is kept as patches to the RTL, the model and the testbench in
 ``eco/stepping_b/``, which make applies to a copy of the project, so the
 base's sources stay those of stepping A.
@@ -507,8 +516,9 @@ The mix follows what late changes of this block are: a decode of a value
 on a 12-bit pixel or address bus (three 4-input cells and a 3-input one),
 the gating of a register field of up to five bits (an inverter and a
 two-input gate a bit), and a few repeaters where the change must cross
-the die, as the read data of the register file does from its decode at
-the west edge to its registers (section 10.1). The tie cell stands
+the die. Stepping B's ID read is such a change: the register file decodes
+the address beside the APB port buffers at the west edge, and its read
+data registers stand some 1,000 um east, beside the read multiplexer. The tie cell stands
 between the two diodes, a free site from each, because ``conb_1`` breaks
 npc.2 beside some logic cells and a diode has no poly.
 

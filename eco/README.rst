@@ -1,10 +1,15 @@
 .. ==========================================================================
-.. README.rst  The 90 MHz timing revision of orthite_hdr
+.. README.rst  ECOs of orthite_hdr
 .. ==========================================================================
 
-=====================================
-Orthite-HDR 90 MHz timing revision
-=====================================
+=================
+Orthite-HDR ECOs
+=================
+
+Two layouts are made from the routed base by ECO: the 90 MHz timing
+revision (sections 1 to 4), which keeps the base's function, and stepping
+B at 86 MHz (section 5), a metal-only change of function on the base's
+spare cells.
 
 1. Revision
 ===========
@@ -19,7 +24,8 @@ size cells, add buffers, copy gates, swap like pins and move cells to legal
 places, and all rounds together may touch at most 5% of the base's
 instances, fill, tap and decap cells left out.
 
-No RTL or test patch is needed, so this folder holds no patch.
+No RTL or test patch is needed for the revision; the patches in
+``stepping_b/`` belong to stepping B.
 
 2. Rounds
 =========
@@ -47,8 +53,9 @@ slack.
 ==============  ========  ===================================================
 Margin          Value     Reason
 ==============  ========  ===================================================
-Setup           0.100 ns  the base's own repair margin: sign-off has read up
-                          to 0.1 ns less than the flow's extraction (R06, R07)
+Setup           0.150 ns  sign-off has read up to 0.1 ns less than the flow's
+                          extraction (R06, R07); at 0.100 ns the round kept
+                          no change on the 1.3 base (R20)
 Hold            0.030 ns  as for setup, at the fast corner
 ==============  ========  ===================================================
 
@@ -58,12 +65,22 @@ record in ``runs/``.
 =======  ==================================  ==========  =====================  =================
 Round    Moves                               Touched     Setup at 11.111 ns     Kept
 =======  ==================================  ==========  =====================  =================
-1        sizing and buffering, registers     92 of       -0.195 to +0.100 ns    yes, the revision
+1 (1.3)  sizing and buffering, registers     10 of       +0.058 to +0.108 ns    yes, the revision
+         and clock tree held                 52,808      (flow), run R20
+                                             (0.019%)
+1        sizing and buffering, registers     92 of       -0.195 to +0.100 ns    yes, release 1.2
          and clock tree held                 48,320      (flow); +0.223 ns
                                              (0.19%)     (sign-off), run R17
 =======  ==================================  ==========  =====================  =================
 
-Release 1.2 rebuilds the base with the regional clock tree; its base
+The 1.3 base, with its spare cells, meets 11.111 ns by +0.058 ns on the
+flow's extraction and by +0.091 ns at sign-off before any round. At the
+0.100 ns margin the round's repair tried ten resized cells for +0.048 ns,
+judged them not worth their area and kept none, so the revision was the
+base itself, which the sign-off's ``frozen`` check refuses ("frozen.start
+is the final layout itself"); rounds 2 and 3 kept no change either. At
+0.150 ns round 1 keeps those ten cells (run R20). Release 1.2 rebuilt the
+base with the regional clock tree; its base
 reads -0.195 ns at 11.111 ns on the flow's extraction, and round 1
 resizes 92 cells to +0.100 ns, which sign-off reads as +0.223 ns with
 hold at +0.073 ns (runs R16, R17; ``frozen`` passed, and the round is
@@ -134,3 +151,90 @@ SRAM between the base's and the revision's DEF. ``make
 check-grid-selftest``, which CI runs, shows it failing on a copy of the
 placed DEF with one macro moved by 10 um and on one with a met4 strap cut,
 and passing on the DEF itself.
+
+5. Stepping B
+=============
+
+Stepping B changes the function in metal alone (specification, section
+10.1), so its layout keeps every cell of the routed base, fill and tree
+included, in the same place and size. The change uses the spare groups
+that the base carries (specification, section 11). The RTL, model, test
+and design changes are patches in ``stepping_b/``, which ``make fix-src``
+applies to a copy in ``build/orthite_hdr_fix/src``, so the base's sources
+stay those of stepping A. ``make fix-synth`` synthesizes the copy as the
+base is synthesized, and ``make fix-changed`` compares the two netlists
+by equivalence, register by register, and lists the registers whose next
+state differs: the five bits of ``u_warp_blend.horizontal_sat`` and bits
+1 and 0 of ``u_regs.apb_prdata``.
+
+The patch is ``stepping_b/patch.v``, the function placed between the
+base's next-state nets of those registers and their D pins, and
+``stepping_b/patch_gates.v``, the same function mapped by hand onto spare
+gates, which ``make fix-patch-eq`` proves equal to it. The ECO runs in
+three steps.
+
+1. ``flow/metal_eco.tcl`` opens the routed base, finds the registers and
+   the APB inputs by query, refuses a patch whose registers are not those
+   of ``fix-changed``, and takes for each patch gate the free spare of its
+   kind that gives the least wire, weighted five times on a base net and
+   again by the weakness of its driver. Two gates of one kind change
+   spares where that shortens both. A patch net whose far load lies more
+   than 150 um from its driver (100 um behind a ``nor2_2``) gets an even
+   number of spare inverters along its path. The spares' inputs leave the
+   tie net, the D pins leave the old next-state nets, and the touched
+   nets are listed. No wire changes here.
+2. ``flow/metal_route.tcl`` reads that layout as DEF in a session of its
+   own, turns every other net into special wiring shape for shape, which
+   the router only avoids, routes the touched nets on met1 to met4 with
+   antenna cures by metal bridges alone, and writes them out.
+   ``scripts/splice_def.py`` puts their wiring into the patched layout,
+   every other line unchanged.
+3. ``flow/metal_finish.tcl`` checks antennas and the router's rules,
+   writes the database, netlist and SPEF of three corners, and stops if a
+   pin of a rerouted net reads over 0.45 ns of slew at the slow corner,
+   10% under the limit, because sign-off has read slews up to 9% above
+   this extraction.
+
+The result of run R20 is given in the following table.
+
+======================================  ==================================
+Figure                                  Value
+======================================  ==================================
+Patch gates, repeaters                  29, 20
+Spare cells used                        49 of 6,222
+Nets rerouted                           99
+Wire of the rerouted nets               7,018 um (met3 4,098, met4 1,987)
+Cells added, removed, moved, resized    0
+Front-end layers and li1 against base   identical
+======================================  ==================================
+
+The targets of stepping B are given in the following table. The Makefile
+includes them from ``flow/stepping_b.mk``, ``flow/metal_eco.mk`` and
+``flow/spare_checks.mk``.
+
+=========================  ==================================================
+Target                     Result
+=========================  ==================================================
+``fix-src``                the patched copy and its ``design.json``
+``fix-synth``              the copy's synthesized netlist, the equivalence
+                           reference of stepping B's sign-off
+``fix-changed``            the registers that the change alters
+``fix-patch-eq``           the patch gates against the patch's function
+``fix``                    ``build/orthite_hdr_fix/layout/final.def`` with
+                           its database, netlist and SPEF
+``fix-gds``, ``fix-views`` GDS, LEF, Liberty of three corners and SDC by mode
+``fix-endpoints``          slack at the changed registers, base and stepping B
+``fix-picture``            the spares used and the rerouted wires
+``fix-check-grid``         met1 rails, met4 straps and macros against the base
+``check-gds-front``        the front-end layers against the base's GDS
+``check-fix-targets``      ``nets_rerouted`` of the sign-off against the
+                           touched nets, and no clock net among them
+``fix-signoff``            the sign-off of stepping B
+=========================  ==================================================
+
+The sign-off configuration is ``signoff/orthite_hdr_fix.toml``. Its design
+file is the patched copy's, so the bench, coverage and mutants run on
+stepping B, and ``equiv`` compares the layout with the copy's synthesized
+netlist. Its ``[frozen]`` table keeps the base's layers (the same cells
+in the same places), the clock tree, ports, pins, pin order, outline, and
+met5 and via4.
