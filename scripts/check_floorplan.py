@@ -508,7 +508,10 @@ class Netlist:
 
 def check_chains(report, placed, masters, settings):
     netlist = Netlist(placed, masters)
-    flops = {name for name, component in placed["components"].items() if SCAN_FLOP.search(component["master"])}
+    # Spare flops stand outside the chains with their clocks tied, and are
+    # known by name (specification, section 11).
+    flops = {name for name, component in placed["components"].items()
+             if SCAN_FLOP.search(component["master"]) and not name.startswith("spare_")}
     setting_clocks = {clock: len(chains) for clock, chains in settings["chains"].items()}
     report.item("chain settings", setting_clocks == CHAIN_CLOCKS,
                 ", ".join(f"{clock} {count}" for clock, count in sorted(setting_clocks.items())))
