@@ -304,7 +304,8 @@ test or run has been carried out on the design as it stands.
      - Minor
      - Slack at the changed registers is reported before and after.
      - ``make fix-endpoints``; sign-off ``slack``, run R20.
-     - Passed: +2.5 ns setup at the read data registers
+     - Passed: +2.34 ns setup at the read data registers (flow, R20);
+       sign-off slack passed
    * - R6-9
      - The directed tests leave gaps: knee 0 gives the same output in both
        steppings, pixels 4080 to 4094 do not test every upper bit of the

@@ -14,6 +14,24 @@ Its ports, protocols and registers are specified in the interface
 specification, and its function in the block specification. The block has
 one instance in the camera SoC.
 
+Release 1.3 delivers three layouts of the block, listed in the following
+table. All three have the same ports, pins, outline, macros, grid and
+clock tree, so one LEF abstract serves them all. Software tells the
+steppings apart by the ID register (offset 0x000).
+
+===============================  ===========  =========  ===========  ================================
+Layout                           Stepping     clk_core   ID           Clipped long pixel (L = 4095)
+===============================  ===========  =========  ===========  ================================
+``orthite_hdr`` (base)           A            86 MHz     0x4F485231   weight s from the knee rule
+``orthite_hdr_eco`` (revision)   A            90 MHz     0x4F485231   weight s from the knee rule
+``orthite_hdr_fix``              B            86 MHz     0x4F485232   s = 16, output is the short
+                                                                      exposure alone
+===============================  ===========  =========  ===========  ================================
+
+Stepping B is made from the base's masks below metal 1, so a wafer of
+base masks can be finished as either stepping. A 90 MHz layout of
+stepping B is not part of release 1.3.
+
 2. Clocks and resets
 ====================
 
@@ -69,24 +87,24 @@ drop must be budgeted on top of it.
 
 The block's power on the sign-off workload (the testbench's ``workload``
 run on the final netlist with extracted parasitics, typical corner) is
-given in the following table for the base at 86 MHz and the revision at
-90 MHz, from run R16 (``make power-tables``; the release run R17 rebuilt
-the same layouts). The SRAM figures are estimates: their Liberty view is
-typical only, and each SRAM is counted at its Liberty power plus 5 mW.
-Leakage is under 0.001 mW at the typical corner.
+given in the following table for the three layouts of run R20, in the
+sign-off's own groups. The SRAM figures are estimates: their Liberty view
+is typical only, and each SRAM is counted at its Liberty power plus
+5 mW. Stepping B's spares do not switch, and its rerouted nets add
+under 0.01 mW.
 
-=====================================  ============  ================
-Part                                   Base, 86 MHz  Revision, 90 MHz
-=====================================  ============  ================
-Total (e)                              143.66 mW     147.99 mW
-SRAMs (e)                              97.74 mW      99.95 mW
-Standard cells                         45.92 mW      48.04 mW
-of which clock tree and clock gates    13.85 mW      14.49 mW
-of which registers                     16.85 mW      17.61 mW
-of which logic and layout buffers      15.22 mW      15.94 mW
-=====================================  ============  ================
+=====================================  ============  ================  ============
+Part                                   Base, 86 MHz  Revision, 90 MHz  Stepping B
+=====================================  ============  ================  ============
+Total (e)                              142.42 mW     146.67 mW         142.42 mW
+SRAMs (e)                              97.73 mW      99.94 mW          97.73 mW
+Standard cells                         44.68 mW      46.72 mW          44.69 mW
+of which clock network                 13.34 mW      13.95 mW          13.34 mW
+of which registers                     16.79 mW      17.55 mW          16.80 mW
+of which logic                         14.55 mW      15.23 mW          14.55 mW
+=====================================  ============  ================  ============
 
-The clock tree's part counts its buffers and gates; the clock pins'
+The clock network's part counts the tree's buffers and gates; the clock pins'
 own power is in the registers' part. The FFT engine runs on 96% of the
 workload's clock edges and takes 12.1 mW of the base's standard cells,
 8.2 mW of it in its registers (run R16).
@@ -108,11 +126,12 @@ a new value where the pattern expects the old one.
 6. Views
 ========
 
-Both revisions are delivered with the same set of views, made by make from
-the committed flow. ``make views`` writes the 86 MHz base's views into
-``build/orthite_hdr/final``, and ``make eco eco-gds eco-views`` the 90 MHz
-revision's into ``build/orthite_hdr/eco``. They are listed in the
-following table.
+The three layouts are delivered with the same set of views, made by make
+from the committed flow. ``make views`` writes the 86 MHz base's views
+into ``build/orthite_hdr/final``, ``make eco eco-gds eco-views`` the
+90 MHz revision's into ``build/orthite_hdr/eco``, and ``make fix fix-gds
+fix-views`` stepping B's into ``build/orthite_hdr_fix/layout``, with the
+same file names as the base's. They are listed in the following table.
 
 ==========================================  ==========================================  ================================================
 Base, in ``final/``                         Revision, in ``eco/``                       Content
@@ -128,16 +147,19 @@ Base, in ``final/``                         Revision, in ``eco/``               
 ``orthite_hdr_shift.sdc``                   ``orthite_hdr_shift.sdc``                   Shift constraints, both clocks at 40 ns
 ==========================================  ==========================================  ================================================
 
-The revision keeps the base's floorplan, pins, macros, grid and clock
-tree, so its LEF abstract is the base's. Both revisions are signed off
-at their own periods (see the README's status).
+The revision and stepping B keep the base's floorplan, pins, macros,
+grid and clock tree, so their LEF abstract is the base's. Each layout has
+its own timing models and is signed off at its own period (see the
+README's status).
 
 The ``clk_core`` insertion delay inside the block, the mean clock arrival
-at its registers, is 4.14 ns at ss_100C_1v60, 2.32 ns at tt_025C_1v80
-and 1.55 ns at ff_n40C_1v95 in both revisions of release 1.2 (sign-off,
-run R17), against 5.45 ns at ss in release 1.1 (run R11); the revision's
-tree is the base's. The registers' arrivals spread over 0.262, 0.154 and
-0.115 ns at these corners. The timing models carry the insertion, so
+at its registers, is 3.85 ns at ss_100C_1v60, 2.14 ns at tt_025C_1v80
+and 1.42 ns at ff_n40C_1v95 in the three layouts of release 1.3 (own
+clock check, run R20; sign-off reads 3.964 ns at ss), against 4.14 ns in
+release 1.2 (run R17) and 5.45 ns in release 1.1 (run R11); the
+revision's and stepping B's tree is the base's. The registers' arrivals
+spread over 0.245, 0.139 and 0.099 ns at these corners. The timing
+models carry the insertion, so
 the SoC must allow for the input hold that it implies at the slow
 corner, or balance its own clock to the block's.
 

@@ -6,30 +6,75 @@
 Orthite-HDR release notes
 =========================
 
-1. After release 1.2
-====================
+1. Release 1.3
+==============
 
-The flow on ``main`` has the following changes after release 1.2. They
-are not signed off; run R18 gives their figures from four sign-off
-checks of the base and three of the revision.
+Release 1.3 gives the base spare cells and makes stepping B, a change of
+function in metal alone, beside the 86 MHz base and the 90 MHz revision.
+It is not yet released: its ``--record`` run R20 signed off all three
+layouts, and the ``--release`` run from a clean checkout is still to be
+made::
 
-- After the tree is built, the fanout-1 buffers of the trunk between the
-  root and the first buffer that branches are taken out where that
-  buffer lies within 1,500 um of the root (``trunk_span``): in release
-  1.2 one stood at the die's south edge and took a stage of 0.37 ns.
-  Insertion 3.92 ns at ss, spread 0.260 ns (flow), setup +0.528 ns, hold
-  +0.081 ns, 0.33 mW less power.
-- Design repair on the routed wires frees the scan enable and test mode,
-  as at global route, and keeps 15% of slew in hand: sign-off read a
-  scan-enable load at 0.518 ns that the flow read at 0.475 ns.
-- An ECO round's setup repair changes the cells of failing paths alone:
-  on the trial's base, sizing the whole design touched 5.73% of the
-  instances, and the limit is 5%; limited, round 1 resized 67 (0.14%)
-  and the revision met 11.111 ns by 0.119 ns at sign-off.
-- The layout tool's own commands and options stand behind procedures in
-  ``tools/layout_options.tcl``; the layout scripts keep to OpenROAD's
-  commands. The flow so committed rebuilt the trial's base and revision
-  byte for byte.
+    SIGNOFF PASS orthite_hdr: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+    SIGNOFF PASS orthite_hdr_eco: 30 passed; not applicable: rebuilt, levels,
+    faults, record
+
+    SIGNOFF PASS orthite_hdr_fix: 30 passed; not applicable: rebuilt, levels,
+    faults, record
+
+1.1 Changes from release 1.2
+----------------------------
+
+- Spare cells: 366 groups of 17 cells (four inverters, two NAND2, two
+  NOR2, AND3, AND4, OR3, OR4, MUX2, a scan flop, two diodes and a tie
+  cell) every 100 um along the logic bands and every 108.1 um across,
+  placed after the first global placement and fixed for every later
+  stage. Inputs are tied, outputs open, the flops' clocks tied and left
+  out of the chains. Every register lies within 88.3 um of a full group
+  (specification, section 11).
+- Stepping B (specification, section 10.1): a clipped long pixel gets a
+  saturation weight of 16 at every knee, and ID reads ``0x4F485232``. The
+  RTL, model, test and design changes are patches in ``eco/stepping_b/``
+  that make applies to a copy. The change is made on the routed base by
+  ``make fix``: 29 patch gates and 20 repeaters on 49 spare cells, 99 nets
+  routed again with every other net held, no cell added, removed, moved
+  or resized, and the front-end layers and li1 identical to the base's.
+- The flow after release 1.2, first signed off in run R19: the tree's
+  trunk without its fanout-1 buffer, design repair on the routed wires
+  with the scan enable freed and 15% of slew in hand, and ECO setup
+  repair on failing paths' cells alone.
+- The 90 MHz round repairs to a 0.150 ns margin: at 0.100 ns it kept no
+  change on the 1.3 base, which left the revision equal to the base.
+- The specification derives the region size of the gate copies from the
+  leaves' fanout.
+
+1.2 Figures
+-----------
+
+The figures of run R20 against release 1.2 (run R17) are given in the
+following table. Stepping B's timing is at 11.627 ns.
+
+================================  ==============  ==============  ==============
+Figure                            Release 1.2     1.3 base        1.3 stepping B
+================================  ==============  ==============  ==============
+Setup slack at 11.627 ns (e)      +0.497 ns       +0.607 ns       +0.607 ns
+Setup slack, revision at 11.111   +0.223 ns       +0.138 ns       ..
+Hold slack, ff (e)                +0.073 ns       +0.069 ns       +0.069 ns
+``clk_core`` insertion, ss        4.14 ns         3.964 ns        3.964 ns
+Standard-cell power, base         45.92 mW        44.68 mW        44.69 mW
+Standard-cell power, revision     48.04 mW        46.72 mW        ..
+Instances, placed                 48,320          52,798          52,798
+================================  ==============  ==============  ==============
+
+1.3 Open
+--------
+
+- Standard-cell power stays above its 35.90 mW target (pending).
+- A 90 MHz layout of stepping B is not made (design review, R6-4).
+- The directed tests of stepping B leave gaps that only the equivalence
+  proof closes (design review, R6-9).
 
 2. Release 1.2
 ==============

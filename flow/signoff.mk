@@ -180,8 +180,8 @@ SIGNOFF_STAGES ?= all gds views eco eco-gds eco-views eco-eq fix-src fix-synth f
 SIGNOFF_FLAGS  ?=
 OWN_RESULTS    := scan_shift xcheck clocks targets
 ECO_CHECK_DIR  := $(BUILD)/eco/checks
-FIX_OWN_DIR    := $(FIX_BUILD)/checks
-SPARE_RESULTS  := $(PLACE_DIR)/check_spares $(FIX_OWN_DIR)/check_grid $(FIX_OWN_DIR)/gds_front \
+FIX_OWN_DIR     = $(FIX_BUILD)/checks
+SPARE_RESULTS   = $(PLACE_DIR)/check_spares $(FIX_OWN_DIR)/check_grid $(FIX_OWN_DIR)/gds_front \
                   $(FIX_OWN_DIR)/fix_targets
 
 signoff:

@@ -216,3 +216,13 @@ without fill and taps.
      - 0
      - 496,904
      - ``r19_candidate_record.rst``
+   * - R20
+     - record run of release 1.3: base with spare cells, 90 MHz revision, stepping B by metal ECO, all SIGNOFF PASS
+     - 11.627 / 11.111
+     - +0.607 / +0.138
+     - 0 / 0
+     - +0.069
+     - 0
+     - 0
+     - 528,783
+     - ``r20_record.rst``

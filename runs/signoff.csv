@@ -1,31 +1,46 @@
 name,figure,value
 orthite_hdr,bench_cycles_per_tile,4289
 orthite_hdr,bench_latency_cycles,3259
-orthite_hdr,cell_area_um2,496904
+orthite_hdr,cell_area_um2,528783
 orthite_hdr,core_area_um2,7.01854e+06
 orthite_hdr,die_area_um2,7.27564e+06
 orthite_hdr,excepted_endpoints,2316
 orthite_hdr,exceptions,16
-orthite_hdr,hold_slack_ns,0.08097
+orthite_hdr,hold_slack_ns,0.069192
 orthite_hdr,max_delays_ns,51.627
 orthite_hdr,period_ns,11.627
-orthite_hdr,power_mw,143.335
-orthite_hdr,setup_slack_ns,0.527671
+orthite_hdr,power_mw,142.419
+orthite_hdr,setup_slack_ns,0.60657
 orthite_hdr,synth_cells,32464
 orthite_hdr,timed_endpoints,30280
-orthite_hdr,wire_length_um,2.55659e+06
+orthite_hdr,wire_length_um,2.52736e+06
 orthite_hdr_eco,bench_cycles_per_tile,4289
 orthite_hdr_eco,bench_latency_cycles,3259
-orthite_hdr_eco,cell_area_um2,497053
+orthite_hdr_eco,cell_area_um2,528795
 orthite_hdr_eco,core_area_um2,7.01854e+06
 orthite_hdr_eco,die_area_um2,7.27564e+06
 orthite_hdr_eco,excepted_endpoints,2316
 orthite_hdr_eco,exceptions,16
-orthite_hdr_eco,hold_slack_ns,0.08097
+orthite_hdr_eco,hold_slack_ns,0.069188
 orthite_hdr_eco,max_delays_ns,51.111
 orthite_hdr_eco,period_ns,11.111
-orthite_hdr_eco,power_mw,147.647
-orthite_hdr_eco,setup_slack_ns,0.119455
+orthite_hdr_eco,power_mw,146.667
+orthite_hdr_eco,setup_slack_ns,0.138377
 orthite_hdr_eco,synth_cells,32464
 orthite_hdr_eco,timed_endpoints,30280
-orthite_hdr_eco,wire_length_um,2.55678e+06
+orthite_hdr_eco,wire_length_um,2.52737e+06
+orthite_hdr_fix,bench_cycles_per_tile,4289
+orthite_hdr_fix,bench_latency_cycles,3259
+orthite_hdr_fix,cell_area_um2,528783
+orthite_hdr_fix,core_area_um2,7.01854e+06
+orthite_hdr_fix,die_area_um2,7.27564e+06
+orthite_hdr_fix,excepted_endpoints,2316
+orthite_hdr_fix,exceptions,16
+orthite_hdr_fix,hold_slack_ns,0.069192
+orthite_hdr_fix,max_delays_ns,51.627
+orthite_hdr_fix,period_ns,11.627
+orthite_hdr_fix,power_mw,142.423
+orthite_hdr_fix,setup_slack_ns,0.60657
+orthite_hdr_fix,synth_cells,33180
+orthite_hdr_fix,timed_endpoints,30280
+orthite_hdr_fix,wire_length_um,2.53186e+06
