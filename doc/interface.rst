@@ -2,9 +2,9 @@
 .. interface.rst  Ports, protocols and registers of Orthite-HDR
 .. ==========================================================================
 
-==================================
+===================================
 Orthite-HDR interface specification
-==================================
+===================================
 
 1. Overview
 ===========
@@ -97,7 +97,8 @@ Event                                    Outcome                                
 =======================================  =============================================  ==============
 ``pix_first`` on beat 1 to 1,599         The current window ends. The rest of it is     short
                                          filled with zero beats while ``pix_ready`` is
-                                         0, then the marked beat starts the next window.
+                                         0, then the marked beat starts the next
+                                         window.
 ``pix_last`` on beat 0 to 1,598          The window ends with that beat and is          short
                                          completed with zero beats.
 ``pix_first`` and ``pix_last`` together  The window starts and ends on that beat.       short

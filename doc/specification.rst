@@ -536,15 +536,15 @@ nearest group, and the placed base has every register of ``clk_core`` and
 The groups of the release 1.3 base are given in the following table
 (run R20).
 
-==================================  ==========================
-Figure                              Value
-==================================  ==========================
-Groups                              366
-Spare cells                         6,222
-Spare area                          43,962 um2
-Pitch                               100 x 108.1 um
-Farthest register from a full group 88.3 um
-==================================  ==========================
+=====================================  ==========================
+Figure                                 Value
+=====================================  ==========================
+Groups                                 366
+Spare cells                            6,222
+Spare area                             43,962 um2
+Pitch                                  100 x 108.1 um
+Farthest register from a full group    88.3 um
+=====================================  ==========================
 
 A drive-2 spare reaches some 150 um within the slew limit, and a
 ``nor2_2``, with two transistors in series, some 100 um, so the metal ECO

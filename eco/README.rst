@@ -222,7 +222,8 @@ Target                     Result
 ``fix-patch-eq``           the patch gates against the patch's function
 ``fix``                    ``build/orthite_hdr_fix/layout/final.def`` with
                            its database, netlist and SPEF
-``fix-gds``, ``fix-views`` GDS, LEF, Liberty of three corners and SDC by mode
+``fix-gds``                the GDS
+``fix-views``              LEF, Liberty of three corners and SDC by mode
 ``fix-endpoints``          slack at the changed registers, base and stepping B
 ``fix-picture``            the spares used and the rerouted wires
 ``fix-check-grid``         met1 rails, met4 straps and macros against the base
