@@ -312,8 +312,9 @@ test or run has been carried out on the design as it stands.
        compare on its own, and no read tests the write strobe's term of
        the ID decode.
      - Minor
-     - Listed; the function is proved by ``equiv`` against the patched RTL,
-       which covers every input.
+     - Listed. ``equiv`` proves the netlist and layout equal to the
+       patched RTL at every input; that the RTL meets section 10.1 at
+       these points rests on reading its one-line change, not on a test.
      - Sign-off ``equiv`` and ``mutants`` of ``orthite_hdr_fix``.
      - Open as test gaps
    * - R6-10

@@ -11,18 +11,18 @@ Orthite-HDR release notes
 
 Release 1.3 gives the base spare cells and makes stepping B, a change of
 function in metal alone, beside the 86 MHz base and the 90 MHz revision.
-It is not yet released: its ``--record`` run R20 signed off all three
-layouts, and the ``--release`` run from a clean checkout is still to be
-made::
+It is tagged ``v1.3``. The ``--record`` run R20 signed off all three
+layouts, and the ``--release`` run R21 rebuilt them from a clean checkout,
+with routed DEFs equal to R20's, and gave::
 
-    SIGNOFF PASS orthite_hdr: 29 passed; not applicable: frozen, rebuilt,
-    levels, faults, record
+    SIGNOFF PASS orthite_hdr: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
 
-    SIGNOFF PASS orthite_hdr_eco: 30 passed; not applicable: rebuilt, levels,
-    faults, record
+    SIGNOFF PASS orthite_hdr_eco: 31 passed; not applicable: rebuilt, levels,
+    faults
 
-    SIGNOFF PASS orthite_hdr_fix: 30 passed; not applicable: rebuilt, levels,
-    faults, record
+    SIGNOFF PASS orthite_hdr_fix: 31 passed; not applicable: rebuilt, levels,
+    faults
 
 1.1 Changes from release 1.2
 ----------------------------
@@ -53,8 +53,8 @@ made::
 1.2 Figures
 -----------
 
-The figures of run R20 against release 1.2 (run R17) are given in the
-following table. Stepping B's timing is at 11.627 ns.
+The figures of runs R20 and R21 against release 1.2 (run R17) are given
+in the following table. Stepping B's timing is at 11.627 ns.
 
 ================================  ==============  ==============  ==============
 Figure                            Release 1.2     1.3 base        1.3 stepping B
@@ -73,8 +73,9 @@ Instances, placed                 48,320          52,798          52,798
 
 - Standard-cell power stays above its 35.90 mW target (pending).
 - A 90 MHz layout of stepping B is not made (design review, R6-4).
-- The directed tests of stepping B leave gaps that only the equivalence
-  proof closes (design review, R6-9).
+- The directed tests of stepping B leave gaps (design review, R6-9):
+  the equivalence proof ties the layout to the patched RTL, but no test
+  checks the RTL at those points.
 
 2. Release 1.2
 ==============

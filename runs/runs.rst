@@ -226,3 +226,13 @@ without fill and taps.
      - 0
      - 528,783
      - ``r20_record.rst``
+   * - R21
+     - release run of release 1.3 from a clean checkout, base, 90 MHz revision and stepping B SIGNOFF PASS, DEFs as R20's
+     - 11.627 / 11.111
+     - +0.607 / +0.138
+     - 0 / 0
+     - +0.069
+     - 0
+     - 0
+     - 528,783
+     - ``r21_release.rst``
