@@ -312,11 +312,16 @@ test or run has been carried out on the design as it stands.
        compare on its own, and no read tests the write strobe's term of
        the ID decode.
      - Minor
-     - Listed. ``equiv`` proves the netlist and layout equal to the
-       patched RTL at every input; that the RTL meets section 10.1 at
-       these points rests on reading its one-line change, not on a test.
-     - Sign-off ``equiv`` and ``mutants`` of ``orthite_hdr_fix``.
-     - Open as test gaps
+     - The directed window holds eight or nine long pixels at 4095 - 2^k
+       for every bit k, and the generator stops unless a compare that
+       ignores any one bit changes the output. Knee 0 stays a control by
+       design. The read data are defined only in a read transfer, so the
+       write strobe's term is not observable on the bus; ``equiv`` proves
+       it in the netlist against the patched RTL.
+     - ``make fix-compare-faults`` (run R22): all twelve one-bit faults of
+       the compare fail both directed runs, ten of which passed on release
+       1.3's data.
+     - Fixed after release 1.3
    * - R6-10
      - The 6,222 spares serve no function in stepping A, and the spare
        flops stand outside the scan chains with their clocks tied.

@@ -74,8 +74,21 @@ Instances, placed                 48,320          52,798          52,798
 - Standard-cell power stays above its 35.90 mW target (pending).
 - A 90 MHz layout of stepping B is not made (design review, R6-4).
 - The directed tests of stepping B leave gaps (design review, R6-9):
-  the equivalence proof ties the layout to the patched RTL, but no test
-  checks the RTL at those points.
+  no pixel tests bits 11 to 4 of the full-scale compare on its own.
+  Main closes that gap after the release (section 1.4).
+
+1.4 Changes on main after release 1.3
+-------------------------------------
+
+Stepping B's directed window holds eight or nine long pixels at
+4095 - 2^k for every bit k of the full-scale compare, and its generator
+stops unless a compare that ignores any one bit changes the output.
+``make fix-compare-faults`` runs the directed runs on twelve copies of
+stepping B's RTL with such a compare, and all twelve fail (run R22); on
+the release's data ten of them passed. Only the test patch changed, so
+the layouts are those of release 1.3; stepping B's bench, gate-level
+simulation, RTL checks, coverage and mutants were run again on the new
+data (run R22), the rest of its sign-off was not.
 
 2. Release 1.2
 ==============

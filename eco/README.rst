@@ -231,6 +231,8 @@ Target                     Result
 ``check-fix-targets``      ``nets_rerouted`` of the sign-off against the
                            touched nets, and no clock net among them
 ``fix-signoff``            the sign-off of stepping B
+``fix-compare-faults``     the directed runs on copies whose full-scale
+                           compare ignores one bit, each of which must fail
 =========================  ==================================================
 
 The sign-off configuration is ``signoff/orthite_hdr_fix.toml``. Its design

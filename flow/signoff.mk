@@ -139,7 +139,7 @@ $(EQ_PLACE_DIR)/eq.log: $(EQ_PLACE_DIR)/inputs.sha256
 # Coverage runs from the RTL freeze on.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DIR            := $(BUILD)/ci
-CI_STEPS          := model-test ci-signoff place eq eq-place early check-floorplan check-grid-selftest eco-touched-selftest ci-fix spare-selftests fix-patch-eq-selftest
+CI_STEPS          := model-test ci-signoff place eq eq-place early check-floorplan check-grid-selftest eco-touched-selftest ci-fix fix-compare-faults spare-selftests fix-patch-eq-selftest
 
 # Steps and stages run in a new make of the same top-level makefile.
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))

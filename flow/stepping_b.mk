@@ -4,7 +4,7 @@
 
 include tools/stepping_b.mk
 
-.PHONY: fix-src fix-synth fix-changed ci-fix
+.PHONY: fix-src fix-synth fix-changed ci-fix fix-compare-faults
 
 # ------------------------------------------------------------------
 # Settings
@@ -105,3 +105,9 @@ ci-fix: fix-src
 	mkdir -p $(FIX_BUILD)
 	signoff run $(FIX_CONFIG) --only bench -j $(THREADS) --out $(FIX_BUILD)/signoff_bench 2>&1 \
 	    | tee $(FIX_BUILD)/signoff_bench.log
+
+# Directed runs on copies whose full-scale compare ignores one bit of
+# the long pixel; each copy must fail both runs on a pixel
+fix-compare-faults: fix-src
+	python3 scripts/compare_faults.py --src $(FIX_SRC) --config $(FIX_CONFIG) \
+	    --out $(FIX_BUILD)/compare_faults --jobs $(THREADS) 2>&1 | tee $(FIX_BUILD)/compare_faults.txt

@@ -236,3 +236,13 @@ without fill and taps.
      - 0
      - 528,783
      - ``r21_release.rst``
+   * - R22
+     - stepping B's directed window on every compare bit; its bench, gate-level, RTL, coverage and mutant checks PASS on release 1.3's layout
+     - 11.627
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ``r22_compare_faults.rst``
