@@ -15,6 +15,15 @@ DESIGN    := orthite_hdr
 FFT_WIDTH ?= 16
 THREADS   ?= 4
 
+# The level names the sign-off configuration and the layout settings. The
+# block's own levels are orthite_hdr and its revisions; the compact
+# derivative runs the same stages as orthite_hdr_compact (flow/compact.mk).
+LEVEL    ?= $(DESIGN)
+SETTINGS ?= flow/settings.tcl
+
+# Every layout script sources the settings named here.
+export LAYOUT_SETTINGS := $(SETTINGS)
+
 # Synthesis times clk_core at the 90 MHz revision's 11.111 ns, so that it
 # builds the adders of the twiddle multipliers, butterflies and cross-power
 # products for the revision rather than as ripple chains that just meet
@@ -36,7 +45,8 @@ FUNC_SDC  := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 
 SIGNOFF_HOME   ?= /opt/signoff
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+DESIGN_FILE    ?= design.json
 
 # ------------------------------------------------------------------
 # Kit
@@ -92,6 +102,7 @@ include tools/flow.mk
 -include flow/stepping_b.mk
 -include flow/metal_eco.mk
 -include flow/spare_checks.mk
+-include flow/compact.mk
 
 .PHONY: all lint synth eq early run-pictures clean FORCE
 
@@ -168,7 +179,7 @@ early: $(EARLY_DIR)/early.log
 
 $(EARLY_DIR)/inputs.sha256: FORCE $(EARLY_LAYOUT)
 	@python3 scripts/stamp.py $@ $(EARLY_LAYOUT) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG) \
-	    signoff/$(DESIGN).limits.toml design.json $(RTL_FILES)
+	    $(wildcard signoff/*.limits.toml) $(DESIGN_FILE) $(RTL_FILES)
 
 $(EARLY_DIR)/early.log: $(EARLY_DIR)/inputs.sha256
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_LAYOUT) 2>&1 | tee $@

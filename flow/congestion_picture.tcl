@@ -2,7 +2,7 @@
 # congestion_picture.tcl  Routing congestion map of the placed layout
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 
 foreach lef $::env(LEF_FILES) {
     read_lef $lef

@@ -2,7 +2,7 @@
 # corners.tcl  Opens a stage's database at both corners
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 source $::env(LAYOUT_OPTIONS)
 
 # Setup is repaired at the slow corner and hold at the fast one, so both

@@ -12,7 +12,7 @@ include tools/eco.mk
 
 ECO_DIR    := $(BUILD)/eco
 ECO_PERIOD := 11.111
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_CONFIG := signoff/$(LEVEL)_eco.toml
 
 # Share of the base's instances that all rounds together may touch
 ECO_TOUCH_LIMIT_PCT := 5

@@ -2,7 +2,7 @@
 # floorplan.tcl  Outline, macros, pins and scan flops
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 
 set design  $::env(DESIGN)
 set results $::env(RESULTS)
@@ -117,6 +117,14 @@ proc snap {value step} {
     expr {int(round(double($value) / $step)) * $step}
 }
 
+proc snap_up {value step} {
+    expr {int(ceil(double($value) / $step)) * $step}
+}
+
+proc snap_down {value step} {
+    expr {int(floor(double($value) / $step)) * $step}
+}
+
 # Macros are found by the wrapper instance that holds them
 set macro_by_wrapper {}
 foreach inst $macros {
@@ -142,24 +150,60 @@ foreach row $macro_rows {
 
     # A spread row is flush with both core edges, because a row piece under
     # 14 um beside a macro would get no tap. A centred row keeps one gap.
+    # A row of given gaps is flush with both edges too: macros west of the
+    # gap named rest are placed from the west edge and those east of it
+    # from the east edge, each rounded away from its edge to a whole site,
+    # so every given gap is a minimum and rest takes what is left.
     set count [llength $names]
-    if {$layout eq "spread"} {
-        set gap [expr {($core_width - $count * $macro_width) / double($count - 1)}]
-        set first $core_lx
-    } else {
-        set gap [expr {round($centre_gap * $dbu)}]
-        set first [expr {($core_lx + $core_ux - $count * $macro_width - ($count - 1) * $gap) / 2}]
+    set free  [expr {$core_width - $count * $macro_width}]
+    set xs    {}
+    switch -- [lindex $layout 0] {
+        spread {
+            set gap [expr {$free / double($count - 1)}]
+            for {set index 0} {$index < $count - 1} {incr index} {
+                lappend xs [snap [expr {$core_lx + $index * ($macro_width + $gap)}] $site_width]
+            }
+            lappend xs [expr {$core_ux - $macro_width}]
+        }
+        centre {
+            set gap   [expr {round($centre_gap * $dbu)}]
+            set first [expr {($core_lx + $core_ux - $count * $macro_width - ($count - 1) * $gap) / 2}]
+            for {set index 0} {$index < $count} {incr index} {
+                lappend xs [snap [expr {$first + $index * ($macro_width + $gap)}] $site_width]
+            }
+        }
+        gaps {
+            set widths [lrange $layout 1 end]
+            set rest   [lsearch $widths rest]
+            if {[llength $widths] != $count - 1 || [llength [lsearch -all $widths rest]] != 1} {
+                error "row $row_number: $count macros need [expr {$count - 1}] gaps with one of them rest"
+            }
+            set gaps [lmap width $widths {expr {$width eq "rest" ? 0 : round($width * $dbu)}}]
+            set x $core_lx
+            for {set index 0} {$index <= $rest} {incr index} {
+                lappend xs [snap_up $x $site_width]
+                set x [expr {$x + $macro_width + [lindex $gaps $index]}]
+            }
+            set east {}
+            set x [expr {$core_ux - $macro_width}]
+            for {set index [expr {$count - 1}]} {$index > $rest} {incr index -1} {
+                set east [linsert $east 0 [snap_down $x $site_width]]
+                set x [expr {$x - $macro_width - [lindex $gaps $index-1]}]
+            }
+            set xs [concat $xs $east]
+        }
+        default {
+            error "row $row_number: unknown layout $layout"
+        }
     }
-    if {$gap < $min_gap * $dbu} {
-        error "row $row_number: gap of [expr {$gap * $um}] um is under $min_gap um"
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        set gap [expr {$right - $left - $macro_width}]
+        if {$gap < $min_gap * $dbu} {
+            error "row $row_number: gap of [expr {$gap * $um}] um is under $min_gap um"
+        }
     }
 
-    set index 0
-    foreach name $names {
-        set x [snap [expr {$first + $index * ($macro_width + $gap)}] $site_width]
-        if {$layout eq "spread" && $index == $count - 1} {
-            set x [expr {$core_ux - $macro_width}]
-        }
+    foreach name $names x $xs {
         if {![dict exists $macro_by_wrapper $name]} {
             error "no macro inside $name"
         }
@@ -168,13 +212,14 @@ foreach row $macro_rows {
             -orientation [dict get $orientation_name $orientation] -exact
         odb::dbBox_create $inst $halo $halo $halo $halo
         lappend row_x($row_number) $x
-        incr index
     }
 
-    # Soft blockages over the gaps keep logic out of the bus channels
+    # Soft blockages over the gaps keep logic out of the bus channels, and
+    # reach gap_mouth beyond the row into the bands where the buses fan out.
+    set mouth [expr {round($gap_mouth * $dbu)}]
     foreach left [lrange $row_x($row_number) 0 end-1] right [lrange $row_x($row_number) 1 end] {
-        set box [list [expr {($left + $macro_width) * $um}] [expr {$bottom * $um}] \
-                      [expr {$right * $um}] [expr {$top * $um}]]
+        set box [list [expr {($left + $macro_width) * $um}] [expr {max($core_ly, $bottom - $mouth) * $um}] \
+                      [expr {$right * $um}] [expr {min($core_uy, $top + $mouth) * $um}]]
         create_blockage -region $box -soft
     }
 

@@ -25,11 +25,11 @@ FINAL_DIR     := $(BUILD)/final
 
 FLOW_HOME  ?= /opt/orfs/flow
 RC_FILE    := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-FLOW_FILES := flow/settings.tcl flow/open.tcl flow/flow.mk tools/layout.mk $(LAYOUT_OPTIONS)
+FLOW_FILES := flow/settings.tcl $(filter-out flow/settings.tcl,$(SETTINGS)) flow/open.tcl flow/flow.mk tools/layout.mk $(LAYOUT_OPTIONS)
 
 # Every layout stage of the base times clk_core at its own 86 MHz period,
 # and no stage repairs against a shorter one; repair keeps the setup
-# margin of flow/settings.tcl on top. Synthesis times the 90 MHz period
+# margin of the layout settings on top. Synthesis times the 90 MHz period
 # (Makefile). The reports give the base and the 90 MHz periods.
 LAYOUT_PERIOD  ?= 11.627
 
@@ -152,10 +152,10 @@ $(PLACE_DIR)/crossings.txt: $(PLACE_DIR)/placed.odb flow/crossings.tcl
 
 check-floorplan: $(PLACE_DIR)/check_floorplan.txt
 
-$(PLACE_DIR)/check_floorplan.txt: $(PLACE_DIR)/placed.odb scripts/check_floorplan.py flow/settings.tcl flow/pin_order.csv
+$(PLACE_DIR)/check_floorplan.txt: $(PLACE_DIR)/placed.odb scripts/check_floorplan.py $(FLOW_FILES) flow/pin_order.csv
 	python3 scripts/check_floorplan.py \
 	    --floorplan $(FLOORPLAN_DIR)/floorplan.def --placed $(PLACED_DEF) \
-	    --settings flow/settings.tcl --pins flow/pin_order.csv \
+	    --settings $(SETTINGS) --pins flow/pin_order.csv \
 	    --lef $(LAYOUT_LEFS) 2>&1 | tee $@.part
 	mv $@.part $@
 
@@ -362,6 +362,6 @@ $(FINAL_DIR)/routed.png: $(FINAL_DIR)/final.odb flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(FINAL_DIR)/final.def IMAGE=$@ \
 	    openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS) flow/route_picture.tcl 2>&1 | tee $(@D)/routed_picture.log
 
-$(GRT_DIR)/congestion.png: $(GRT_DIR)/grt.odb flow/congestion_picture.tcl flow/settings.tcl
+$(GRT_DIR)/congestion.png: $(GRT_DIR)/grt.odb flow/congestion_picture.tcl $(FLOW_FILES)
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(GRT_DIR)/grt.def IMAGE=$@ \
 	    openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS) flow/congestion_picture.tcl 2>&1 | tee $(@D)/congestion_picture.log

@@ -2,7 +2,7 @@
 # metal_route.tcl  Routes the ECO's nets with all others held
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 source $::env(LAYOUT_OPTIONS)
 
 foreach lef $::env(LEF_FILES) {

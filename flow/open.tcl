@@ -2,7 +2,7 @@
 # open.tcl  Opens a stage's database with timing views
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib

@@ -6,11 +6,15 @@
 # Floorplan
 # ------------------------------------------------------------------
 
+set level               orthite_hdr
 set site_name           unithd
 
-# Standard cells with scan flops plus macros, over the core area
+# Standard cells with scan flops plus macros, over the core area, and the
+# floorplan check's tolerance on it in percentage points
 set utilization_pct     46
+set utilization_tolerance 0.5
 set core_aspect         1.6
+set die_area_max        7275700
 
 # Outline frozen with the RTL at commit bf84edc: 7,285 sites by 770 rows,
 # a core of 3351.100 x 2094.400 um and a die of 3411.820 x 2132.480 um.
@@ -23,7 +27,9 @@ set margin_rows         7
 set margin_sites        66
 
 # Macro rows from south to north: band below the row in um, orientation,
-# layout (spread from edge to edge, or centred) and instances west to east
+# layout and instances west to east. A row is spread from edge to edge,
+# centred with centre_gap, or given as gaps from west to east, one of
+# them rest. gap_mouth extends the gaps' soft blockages into the bands.
 set macro_rows {
     {230 N spread {u_pix_short_even_a u_pix_short_odd_a u_pix_short_even_b u_pix_short_odd_b}}
     {230 N spread {u_pix_long_a u_transpose_0 u_transpose_1 u_pix_long_b}}
@@ -39,6 +45,7 @@ set macro_top_offset    0.8
 set min_gap             60.0
 set centre_gap          100.0
 set macro_halo          10.0
+set gap_mouth           0.0
 
 # Pins
 set pin_order_file      flow/pin_order.csv

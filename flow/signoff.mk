@@ -84,10 +84,10 @@ $(CHECK_DIR)/clocks/%.txt: $(CHECK_DIR)/layout.sha256 scripts/clock_report.tcl $
 	    $(CLOCK_REPORT) > $(@D)/$*.log 2>&1 || { tail -n 5 $(@D)/$*.log; exit 1; }
 	mv $@.part $@
 
-$(CHECK_DIR)/clocks.txt: $(CLOCK_REPORTS) scripts/check_clocks.py flow/settings.tcl
+$(CHECK_DIR)/clocks.txt: $(CLOCK_REPORTS) scripts/check_clocks.py $(FLOW_FILES)
 	python3 scripts/check_clocks.py --reports $(CHECK_DIR)/clocks \
 	    --corners $(CLOCK_CORNERS) --modes $(CLOCK_MODES) \
-	    --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) --settings flow/settings.tcl 2>&1 | tee $@.part
+	    --sdc func=$(FUNC_SDC) shift=$(SHIFT_SDC) --settings $(SETTINGS) 2>&1 | tee $@.part
 	mv $@.part $@
 
 # ------------------------------------------------------------------
@@ -97,9 +97,9 @@ $(CHECK_DIR)/clocks.txt: $(CLOCK_REPORTS) scripts/check_clocks.py flow/settings.
 check-targets: $(CHECK_DIR)/targets.txt
 
 $(CHECK_DIR)/targets.txt: $(CHECK_DIR)/layout.sha256 $(CHECK_FLOORPLAN_DEF) scripts/check_targets.py \
-                          scripts/check_floorplan.py flow/settings.tcl flow/pin_order.csv $(SRAM_RUN_LEF)
+                          scripts/check_floorplan.py $(FLOW_FILES) flow/pin_order.csv $(SRAM_RUN_LEF)
 	python3 scripts/check_targets.py --floorplan $(CHECK_FLOORPLAN_DEF) --layout $(CHECK_DEF) \
-	    --settings flow/settings.tcl --pins flow/pin_order.csv --lef $(LAYOUT_LEFS) 2>&1 | tee $@.part
+	    --settings $(SETTINGS) --pins flow/pin_order.csv --lef $(LAYOUT_LEFS) 2>&1 | tee $@.part
 	mv $@.part $@
 
 own-checks: check-scan check-xcheck check-clocks check-targets
@@ -139,7 +139,7 @@ $(EQ_PLACE_DIR)/eq.log: $(EQ_PLACE_DIR)/inputs.sha256
 # Coverage runs from the RTL freeze on.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DIR            := $(BUILD)/ci
-CI_STEPS          := model-test ci-signoff place eq eq-place early check-floorplan check-grid-selftest eco-touched-selftest ci-fix fix-compare-faults spare-selftests fix-patch-eq-selftest
+CI_STEPS          := model-test ci-signoff place eq eq-place early check-floorplan compact-check-floorplan compact-floorplan-selftest check-grid-selftest eco-touched-selftest ci-fix fix-compare-faults spare-selftests fix-patch-eq-selftest
 
 # Steps and stages run in a new make of the same top-level makefile.
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -169,47 +169,47 @@ ci:
 # Full sign-off
 # ------------------------------------------------------------------
 
-# Every stage of the three layouts to GDS and views, the whole sign-off
-# run on the base, the 90 MHz revision and stepping B, then the own checks
-# on each layout: scan, four-state, clocks and targets on all three, the
-# grid and macro check of both ECOs against the base, the spare groups of
-# the base, and the front-end layers and rerouted nets of stepping B.
+# Every stage of the five layouts to GDS and views, the whole sign-off
+# run on each, then the own checks of each layout: scan, four-state,
+# clocks and targets on all five, the grid and macro check of each ECO
+# against its base, the spare groups of both bases, the front-end layers
+# and rerouted nets of stepping B, and the power and insertion targets of
+# both bases. Two sign-off runs go side by side at THREADS threads each.
 # SIGNOFF OPEN leaves a layout unsigned without failing the target,
 # because its misses are the pending rows.
-SIGNOFF_STAGES ?= all gds views eco eco-gds eco-views eco-eq fix-src fix-synth fix fix-gds fix-views fix-endpoints
-SIGNOFF_FLAGS  ?=
-OWN_RESULTS    := scan_shift xcheck clocks targets
-ECO_CHECK_DIR  := $(BUILD)/eco/checks
-FIX_OWN_DIR     = $(FIX_BUILD)/checks
-SPARE_RESULTS   = $(PLACE_DIR)/check_spares $(FIX_OWN_DIR)/check_grid $(FIX_OWN_DIR)/gds_front \
-                  $(FIX_OWN_DIR)/fix_targets
+SIGNOFF_STAGES  ?= all gds views eco eco-gds eco-views eco-eq fix-src fix-synth fix fix-gds fix-views fix-endpoints
+COMPACT_STAGES  ?= all gds views eco eco-gds eco-views eco-eq
+SIGNOFF_FLAGS   ?=
+SIGNOFF_PARALLEL ?= 2
+OWN_RESULTS     := scan_shift xcheck clocks targets
+ECO_CHECK_DIR   := $(BUILD)/eco/checks
+FIX_OWN_DIR      = $(FIX_BUILD)/checks
+SPARE_RESULTS    = $(PLACE_DIR)/check_spares $(FIX_OWN_DIR)/check_grid $(FIX_OWN_DIR)/gds_front \
+                   $(FIX_OWN_DIR)/fix_targets
+LEVEL_RESULTS    = $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result) $(ECO_CHECK_DIR)/$(result)) \
+                   $(PLACE_DIR)/check_spares $(BUILD)/eco/check_grid $(CHECK_DIR)/release_targets
+COMPACT_RESULTS  = $(subst $(BUILD)/,build/$(DESIGN)_compact/,$(LEVEL_RESULTS))
+SIGNOFF_LOGS    := signoff signoff_eco signoff_fix signoff_compact signoff_compact_eco
+
+.PHONY: signoff-runs level-own-checks $(addprefix run-,$(SIGNOFF_LOGS))
 
 signoff:
-	$(SUBMAKE) $(SIGNOFF_STAGES)
+	$(SUBMAKE) $(SIGNOFF_STAGES) $(addprefix compact-,$(COMPACT_STAGES))
 	mkdir -p $(CHECK_DIR)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || true
-	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff 2>&1 | tee $(CHECK_DIR)/signoff_eco.log || true
-	$(FIX_SIGNOFF) $(SIGNOFF_FLAGS) --out $(FIX_BUILD)/signoff 2>&1 | tee $(CHECK_DIR)/signoff_fix.log || true
-	rm -f $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result).txt $(ECO_CHECK_DIR)/$(result).txt \
-	      $(FIX_OWN_DIR)/$(result).txt) $(addsuffix .txt,$(SPARE_RESULTS))
-	rm -f $(BUILD)/eco/check_grid.txt
-	$(SUBMAKE) -k own-checks CHECK_DEF=$(FINAL_DEF) || true
-	$(SUBMAKE) -k own-checks CHECK_DEF=$(BUILD)/eco/eco.def CHECK_DIR=$(ECO_CHECK_DIR) || true
+	$(SUBMAKE) -j $(SIGNOFF_PARALLEL) signoff-runs
+	rm -f $(foreach result,$(OWN_RESULTS),$(FIX_OWN_DIR)/$(result).txt) $(addsuffix .txt,$(SPARE_RESULTS))
+	$(SUBMAKE) level-own-checks
 	$(SUBMAKE) -k own-checks CHECK_DEF=$(FIX_FINAL)/final.def CHECK_DIR=$(FIX_OWN_DIR) || true
-	$(SUBMAKE) eco-check-grid || true
 	$(SUBMAKE) fix-check-grid check-spares check-gds-front check-fix-targets || true
-	$(SUBMAKE) power-tables || true
-	rm -f $(CHECK_DIR)/release_targets.txt
-	$(SUBMAKE) check-release-targets || true
+	$(SUBMAKE) compact-level-own-checks
 	@echo; \
 	failed=0; \
-	for result in $(foreach result,$(OWN_RESULTS),$(CHECK_DIR)/$(result) $(ECO_CHECK_DIR)/$(result) \
-	                $(FIX_OWN_DIR)/$(result)) $(SPARE_RESULTS) \
-	              $(BUILD)/eco/check_grid $(CHECK_DIR)/release_targets; do \
+	for result in $(LEVEL_RESULTS) $(foreach result,$(OWN_RESULTS),$(FIX_OWN_DIR)/$(result)) $(SPARE_RESULTS) \
+	              $(COMPACT_RESULTS); do \
 	    if [ -f $$result.txt ]; then echo "own check $$result passed"; \
 	    else echo "own check $$result FAILED"; failed=1; fi; \
 	done; \
-	for log in signoff signoff_eco signoff_fix; do \
+	for log in $(SIGNOFF_LOGS); do \
 	    verdict=$$(tail -n 1 $(CHECK_DIR)/$$log.log); \
 	    echo "$$log: $$verdict"; \
 	    case "$$verdict" in \
@@ -220,27 +220,63 @@ signoff:
 	done; \
 	exit $$failed
 
+# The five runs, each with its own output folder and log
+signoff-runs: $(addprefix run-,$(SIGNOFF_LOGS))
+
+run-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(CHECK_DIR)/signoff.log 2>&1 || true
+	tail -n 1 $(CHECK_DIR)/signoff.log
+
+run-signoff_eco:
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff > $(CHECK_DIR)/signoff_eco.log 2>&1 || true
+	tail -n 1 $(CHECK_DIR)/signoff_eco.log
+
+run-signoff_fix:
+	$(FIX_SIGNOFF) $(SIGNOFF_FLAGS) --out $(FIX_BUILD)/signoff > $(CHECK_DIR)/signoff_fix.log 2>&1 || true
+	tail -n 1 $(CHECK_DIR)/signoff_fix.log
+
+run-signoff_compact:
+	signoff run signoff/$(COMPACT_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(CHECK_DIR)/signoff_compact.log 2>&1 || true
+	tail -n 1 $(CHECK_DIR)/signoff_compact.log
+
+run-signoff_compact_eco:
+	signoff run signoff/$(COMPACT_LEVEL)_eco.toml -D build=$(COMPACT_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	    --out $(COMPACT_BUILD)/eco/signoff > $(CHECK_DIR)/signoff_compact_eco.log 2>&1 || true
+	tail -n 1 $(CHECK_DIR)/signoff_compact_eco.log
+
+# Own checks of a base and its ECO revision, each result made anew
+level-own-checks:
+	rm -f $(addsuffix .txt,$(LEVEL_RESULTS))
+	$(SUBMAKE) -k own-checks CHECK_DEF=$(FINAL_DEF) || true
+	$(SUBMAKE) -k own-checks CHECK_DEF=$(BUILD)/eco/eco.def CHECK_DIR=$(ECO_CHECK_DIR) || true
+	$(SUBMAKE) eco-check-grid check-spares || true
+	$(SUBMAKE) power-tables || true
+	$(SUBMAKE) check-release-targets || true
+
 # ------------------------------------------------------------------
 # Power tables
 # ------------------------------------------------------------------
 
 # Workload power of both revisions by kind of cell and by unit, from the
 # sign-off's power check and the tree report of the base.
-SIGNOFF_DIR := build/signoff/$(DESIGN)
+SIGNOFF_DIR := build/signoff/$(LEVEL)
 
 power-tables: $(FINAL_DIR)/tree.txt
 	mkdir -p $(CHECK_DIR) $(ECO_CHECK_DIR)
 	python3 scripts/power_table.py $(SIGNOFF_DIR)/power/instances.tsv $(FINAL_DIR)/tree_cells.tsv \
-	    $(SIGNOFF_DIR)/report.json $(CHECK_DIR)/power.rst "Workload power of the base, 86 MHz"
+	    $(SIGNOFF_DIR)/report.json $(CHECK_DIR)/power.rst "Workload power of $(LEVEL), 86 MHz"
 	python3 scripts/power_table.py $(ECO_DIR)/signoff/power/instances.tsv $(FINAL_DIR)/tree_cells.tsv \
-	    $(ECO_DIR)/signoff/report.json $(ECO_CHECK_DIR)/power.rst "Workload power of the revision, 90 MHz"
+	    $(ECO_DIR)/signoff/report.json $(ECO_CHECK_DIR)/power.rst "Workload power of $(LEVEL)_eco, 90 MHz"
 
-# Power and insertion targets of release 1.2, on the sign-off's figures
+# Power and insertion targets of the level's base, on the sign-off's
+# figures: the block's of release 1.2, or the compact derivative's.
+TARGET_LEVEL ?= block
+
 check-release-targets: $(CHECK_DIR)/release_targets.txt
 
 $(CHECK_DIR)/release_targets.txt: scripts/check_release_targets.py signoff/pending \
                                   $(SIGNOFF_DIR)/report.json $(BUILD)/eco/signoff/report.json
 	mkdir -p $(@D)
 	python3 scripts/check_release_targets.py --base $(SIGNOFF_DIR)/report.json \
-	    --revision $(ECO_DIR)/signoff/report.json --pending signoff/pending 2>&1 | tee $@.part
+	    --revision $(ECO_DIR)/signoff/report.json --pending signoff/pending --level $(TARGET_LEVEL) 2>&1 | tee $@.part
 	mv $@.part $@

@@ -24,9 +24,9 @@ SPARE_LEFS      := $(CELL_LEF) $(SRAM_LEF)
 
 check-spares: $(PLACE_DIR)/check_spares.txt
 
-$(PLACE_DIR)/check_spares.txt: $(SPARE_CHECK_DEF) scripts/check_spares.py flow/settings.tcl
+$(PLACE_DIR)/check_spares.txt: $(SPARE_CHECK_DEF) scripts/check_spares.py $(FLOW_FILES)
 	python3 scripts/check_spares.py --def $(SPARE_CHECK_DEF) --lef $(SPARE_LEFS) \
-	    --settings flow/settings.tcl 2>&1 | tee $@.part
+	    --settings $(SETTINGS) 2>&1 | tee $@.part
 	mv $@.part $@
 
 # Every broken DEF must fail with the finding that expected.tsv gives it.

@@ -2,7 +2,7 @@
 # timing_model.tcl  Liberty view of the block at one corner
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 
 set results $::env(RESULTS)
 set design  $::env(DESIGN)

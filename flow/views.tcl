@@ -2,7 +2,7 @@
 # views.tcl  Abstract and written constraints of the final block
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_SETTINGS)
 
 set results $::env(RESULTS)
 set design  $::env(DESIGN)

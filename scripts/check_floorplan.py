@@ -27,9 +27,10 @@ from pathlib import Path
 # Targets
 # ------------------------------------------------------------------
 
-UTILIZATION_PCT = 46.0
-UTILIZATION_TOLERANCE = 0.5      # percentage points
-ASPECT = 1.6
+# Utilization, its tolerance in percentage points, aspect and outline are
+# each level's own and come from its settings. The block's 46% is also
+# held here, so that its settings cannot drift to another level's.
+LEVEL_UTILIZATION = {"orthite_hdr": 46.0}
 ASPECT_TOLERANCE = 0.005         # share of the aspect
 MIN_MACRO_GAP_UM = 60.0
 MIN_ROW_PIECE_UM = 14.0          # narrower rows beside a macro get no tap
@@ -122,7 +123,7 @@ def read_def(path):
     for found in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                              text, re.M):
         x, y, count_x, count_y, step_x, step_y = (int(v) for v in found.groups())
-        rows.append((x * scale, y * scale, (x + count_x * step_x) * scale, y * scale))
+        rows.append((x * scale, y * scale, (x + count_x * step_x) * scale, y * scale, step_x * scale))
     if not rows:
         raise Unreadable(f"{path}: no ROW statements")
     layout["rows"] = rows
@@ -199,7 +200,8 @@ def read_settings(path):
     """Values of the layout settings, as the Tcl interpreter reads them."""
     script = f"""
 source {{{path}}}
-foreach name {{utilization_pct core_aspect min_gap macro_halo south_pin_layer west_pin_layer signal_layers clock_layers}} {{
+foreach name {{level utilization_pct utilization_tolerance core_aspect frozen_core_sites frozen_core_rows die_area_max
+              min_gap macro_halo south_pin_layer west_pin_layer signal_layers clock_layers}} {{
     puts "value\\t$name\\t[set $name]"
 }}
 foreach row $macro_rows {{
@@ -274,22 +276,34 @@ def check_outline(report, floorplan, placed, masters, settings):
     core = core_box(floorplan)
     row_ys = sorted({row[1] for row in floorplan["rows"]})
     row_height = min(b - a for a, b in zip(row_ys, row_ys[1:]))
+    site_width = min(row[4] for row in floorplan["rows"])
     core = (core[0], core[1], core[2], core[3] + row_height)
     die = placed["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
+    aspect_target = float(settings["core_aspect"])
+    level = settings["level"]
 
     for name, width, height in (("die aspect", die_width, die_height), ("core aspect", core_width, core_height)):
         aspect = width / height
-        report.item(name, abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
-                    f"{width:.3f} x {height:.3f} um, {aspect:.5f} (target {ASPECT} within 0.5%)")
+        report.item(name, abs(aspect / aspect_target - 1) <= ASPECT_TOLERANCE,
+                    f"{width:.3f} x {height:.3f} um, {aspect:.5f} (target {aspect_target} within 0.5%)")
     report.item("long edge south", die_width > die_height, f"{die_width:.3f} um wide, {die_height:.3f} um high")
 
     margin_x, margin_y = core[0] - die[0], core[1] - die[1]
     ratio = margin_x / margin_y if margin_y else 0.0
-    report.item("die margins", abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE and
+    report.item("die margins", abs(ratio / aspect_target - 1) <= ASPECT_TOLERANCE and
                 abs((die[2] - core[2]) - margin_x) < 0.01 and abs((die[3] - core[3]) - margin_y) < 0.01,
                 f"west/east {margin_x:.3f} um, south/north {margin_y:.3f} um, ratio {ratio:.4f}")
+
+    sites = round(core_width / site_width)
+    rows = round(core_height / row_height)
+    wanted = (int(settings["frozen_core_sites"]), int(settings["frozen_core_rows"]))
+    report.item("frozen outline", (sites, rows) == wanted,
+                f"core of {sites} sites by {rows} rows (setting {wanted[0]} by {wanted[1]})")
+    die_area = die_width * die_height
+    die_limit = float(settings["die_area_max"])
+    report.item("die area", die_area <= die_limit, f"{die_area:.0f} um2 (at most {die_limit:.0f})")
 
     cell_area = 0.0
     for name, component in floorplan["components"].items():
@@ -298,10 +312,13 @@ def check_outline(report, floorplan, placed, masters, settings):
             raise Unreadable(f"{floorplan['path']}: master {component['master']} is in no LEF")
         cell_area += master["width"] * master["height"]
     utilization = 100.0 * cell_area / (core_width * core_height)
-    report.item("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
-                f"{utilization:.2f}% of {core_width * core_height:.0f} um2 (target {UTILIZATION_PCT}%)")
-    report.item("utilization setting", float(settings["utilization_pct"]) == UTILIZATION_PCT,
-                f"utilization_pct {settings['utilization_pct']}")
+    target = float(settings["utilization_pct"])
+    tolerance = float(settings["utilization_tolerance"])
+    report.item("utilization", abs(utilization - target) <= tolerance,
+                f"{utilization:.2f}% of {core_width * core_height:.0f} um2 (target {target}% within {tolerance})")
+    specified = LEVEL_UTILIZATION.get(level, target)
+    report.item("utilization setting", target == specified,
+                f"{level}: utilization_pct {settings['utilization_pct']} (specified {specified})")
     return core
 
 
@@ -606,7 +623,9 @@ def main():
         order = read_pin_order(args.pins)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
-        for name in ("utilization_pct", "macro_halo", "south_pin_layer", "west_pin_layer", "signal_layers", "clock_layers"):
+        for name in ("level", "utilization_pct", "utilization_tolerance", "core_aspect", "frozen_core_sites",
+                     "frozen_core_rows", "die_area_max", "macro_halo", "south_pin_layer", "west_pin_layer",
+                     "signal_layers", "clock_layers"):
             if name not in settings:
                 raise Unreadable(f"{args.settings}: no setting {name}")
         if not settings["rows"] or not settings["chains"]:

@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# check_release_targets.py  Power and insertion targets of release 1.2
+# check_release_targets.py  Power and insertion targets of each level
 # ------------------------------------------------------------------
-"""Hold the sign-off figures of the base to the targets of release 1.2.
+"""Hold the sign-off figures of a base to its power and insertion targets.
 
     check_release_targets.py --base REPORT.json --revision REPORT.json
-                             --pending signoff/pending
+                             --pending signoff/pending [--level block|compact]
 
-Standard-cell power is the sign-off's power_mw less macro_power_mw; the
-target is 85% of release 1.1's 42.231 mW on the same command (run R12).
-The insertion is clock_latency_ns, at most 4.0 ns. A missed target passes
-as pending only where signoff/pending has a row 'targets:NAME' with its
-cause; a row for a target that is met fails, as does a missing figure.
-The revision's figures are printed beside the base's.
+Standard-cell power is the sign-off's power_mw less macro_power_mw. The
+block's target is 85% of release 1.1's 42.231 mW on the same command (run
+R12); the compact derivative's is 1.3 stepping B's 44.69 mW plus 1%, at
+most 45.1 mW. The insertion is clock_latency_ns, at most 4.0 ns on both.
+A missed target passes as pending only where signoff/pending has a row
+'targets:NAME' (block) or 'compact_targets:NAME' with its cause; a row
+for a target that is met fails, as does a missing figure. The revision's
+figures are printed beside the base's.
 """
 
 import argparse
@@ -20,9 +22,15 @@ import json
 import sys
 
 RELEASE_1_1_CELL_MW = 42.231
-TARGETS = {
-    "standard_cell_power": ("mW", 0.85 * RELEASE_1_1_CELL_MW),
-    "clock_latency": ("ns", 4.0),
+LEVELS = {
+    "block": ("targets:", {
+        "standard_cell_power": ("mW", 0.85 * RELEASE_1_1_CELL_MW),
+        "clock_latency": ("ns", 4.0),
+    }),
+    "compact": ("compact_targets:", {
+        "standard_cell_power": ("mW", 45.1),
+        "clock_latency": ("ns", 4.0),
+    }),
 }
 
 
@@ -44,17 +52,17 @@ def figures_of(path):
     return values
 
 
-def pending_rows(path):
+def pending_rows(path, prefix, targets):
     rows = {}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         raise Unreadable(f"{path}: {error.strerror}")
     for line in lines:
-        if line.startswith("targets:"):
+        if line.startswith(prefix):
             key, _, reason = line.partition(" ")
             rows[key.split(":", 1)[1]] = reason.strip()
-    unknown = sorted(set(rows) - set(TARGETS))
+    unknown = sorted(set(rows) - set(targets))
     if unknown:
         raise Unreadable(f"{path}: rows for unknown targets {unknown}")
     return rows
@@ -65,18 +73,20 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--revision", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--level", choices=sorted(LEVELS), default="block")
     args = parser.parse_args()
+    prefix, targets = LEVELS[args.level]
     try:
         base = figures_of(args.base)
         revision = figures_of(args.revision)
-        rows = pending_rows(args.pending)
+        rows = pending_rows(args.pending, prefix, targets)
     except Unreadable as error:
         print(f"ERROR {error}")
         return 2
 
     failed = 0
     print(f"{'target':<22} {'limit':>9} {'base':>9} {'revision':>9}  result")
-    for name, (unit, limit) in TARGETS.items():
+    for name, (unit, limit) in targets.items():
         met = base[name] <= limit
         if met and name in rows:
             result = "FAIL met, but signoff/pending has a row for it"

@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------
+# settings_compact.tcl  Layout settings of the compact derivative
+# ------------------------------------------------------------------
+
+# The derivative takes every setting of the block and changes only those
+# of its outline, rows and spares.
+source flow/settings.tcl
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+set level               orthite_hdr_compact
+
+# Outline of 6,651 sites by 703 rows: a core of 3059.460 x 1912.160 um
+# and a die of 3120.180 x 1950.240 um, 6,085,100 um2 against the
+# derivative's 6,100,000 um2. 704 rows would give 6,101,700 um2.
+set utilization_pct     55
+set utilization_tolerance 0.5
+set die_area_max        6100000
+set frozen_core_sites   6651
+set frozen_core_rows    703
+
+# Bands from the cell area that each held in the block (specification,
+# section 12): the south band keeps room for the 105 west pins at two
+# met3 tracks, the channels take the engine, peak, row reader and cross
+# power, and the north band holds little but the spectra's read
+# registers. Rows 1 and 2 put the width they have beside the outer gaps
+# into the central gap, where most buses cross.
+set macro_rows {
+    {160 N {gaps 60 rest 60} {u_pix_short_even_a u_pix_short_odd_a u_pix_short_even_b u_pix_short_odd_b}}
+    {200 N {gaps 60 rest 60} {u_pix_long_a u_transpose_0 u_transpose_1 u_pix_long_b}}
+    {200 N centre {u_spectra_0 u_spectra_1}}
+}
+
+# The 60 um gaps leave 40 um between halos, so the soft blockages reach
+# 20 um into the bands to keep the gap mouths free for the buses.
+set gap_mouth           20.0
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# A sixth of the macro-row pitch of 614.1 um, as in the block
+set spare_pitch_y       102.35
