@@ -191,10 +191,13 @@ $(EARLY_DIR)/early.log: $(EARLY_DIR)/inputs.sha256
 # The routed layout and the congestion map are drawn at 2,400 pixels;
 # the copies kept with the run records are 640 pixels wide, in 256
 # colours (ImageMagick's convert). The tree picture is kept as drawn.
+# The compact level's copies are named with the prefix compact_.
+PICTURE_PREFIX ?=
+
 run-pictures: route-pictures tree-picture
-	convert $(FINAL_DIR)/routed.png -resize 640x -colors 256 PNG8:runs/routed.png
-	convert $(GRT_DIR)/congestion.png -resize 640x -colors 256 PNG8:runs/congestion.png
-	cp $(FINAL_DIR)/tree.png runs/tree.png
+	convert $(FINAL_DIR)/routed.png -resize 640x -colors 256 PNG8:runs/$(PICTURE_PREFIX)routed.png
+	convert $(GRT_DIR)/congestion.png -resize 640x -colors 256 PNG8:runs/$(PICTURE_PREFIX)congestion.png
+	cp $(FINAL_DIR)/tree.png runs/$(PICTURE_PREFIX)tree.png
 
 # ------------------------------------------------------------------
 # Housekeeping

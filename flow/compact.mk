@@ -16,7 +16,7 @@ COMPACT_LEVEL    := $(DESIGN)_compact
 COMPACT_BUILD    := build/$(COMPACT_LEVEL)
 COMPACT_SETTINGS := flow/settings_compact.tcl
 
-COMPACT_VARS = LEVEL=$(COMPACT_LEVEL) BUILD=$(COMPACT_BUILD) SETTINGS=$(COMPACT_SETTINGS) TARGET_LEVEL=compact \
+COMPACT_VARS = LEVEL=$(COMPACT_LEVEL) BUILD=$(COMPACT_BUILD) SETTINGS=$(COMPACT_SETTINGS) TARGET_LEVEL=compact PICTURE_PREFIX=compact_ \
                DESIGN_FILE=$(FIX_SRC)/design.json 'RTL_FILES=$(FIX_RTL_FILES)' 'RTL_INC=$(FIX_RTL_INC)'
 
 # ------------------------------------------------------------------

@@ -228,7 +228,7 @@ tree-picture: $(FINAL_DIR)/tree.png
 
 $(FINAL_DIR)/tree.png: $(FINAL_DIR)/tree.txt scripts/tree_picture.py scripts/unit_picture.py
 	python3 scripts/tree_picture.py --def $(FINAL_DIR)/final.def --lef $(SRAM_RUN_LEF) \
-	    --cells $(FINAL_DIR)/tree_cells.tsv --out $@ --title 'orthite_hdr, clk_core tree'
+	    --cells $(FINAL_DIR)/tree_cells.tsv --out $@ --title '$(LEVEL), clk_core tree'
 
 # ------------------------------------------------------------------
 # Global route
