@@ -12,15 +12,9 @@ set results $::env(RESULTS)
 # Settings
 # ------------------------------------------------------------------
 
-# Margins over the extracted slack of the base. Sign-off has read up to
-# 0.1 ns less than the flow's extraction (runs R06, R07). The 1.3 base
-# reads +0.058 ns at 11.111 ns here, and at a 0.100 ns margin the repair
-# judged its best change, ten resized cells for +0.048 ns, not worth its
-# area, which left the revision equal to the base; sign-off's frozen
-# check cannot judge such a revision. At 0.150 ns it keeps that change
-# (run R20). The hold margin covers the gap between these parasitics and
-# the sign-off extraction of the rerouted nets.
-set eco_setup_margin 0.150
+# The setup margin is the level's (eco_setup_margin in the settings). The
+# hold margin covers the gap between these parasitics and the sign-off
+# extraction of the rerouted nets.
 set eco_hold_margin  0.030
 
 # Moves by round. Round 1 sizes and buffers logic only, with every

@@ -174,6 +174,15 @@ set routed_slew_margin  15
 set port_buffer_cell    sky130_fd_sc_hd__buf_1
 set hold_margin         0.150
 
+# Setup margin of the 90 MHz ECO round over the extracted slack of the
+# base. Sign-off has read up to 0.1 ns less than the flow's extraction
+# (runs R06, R07). The 1.3 base reads +0.058 ns at 11.111 ns there, and at
+# a 0.100 ns margin the repair judged its best change, ten resized cells
+# for +0.048 ns, not worth its area, which left the revision equal to the
+# base; sign-off's frozen check cannot judge such a revision. At 0.150 ns
+# it keeps that change (run R20).
+set eco_setup_margin    0.150
+
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
