@@ -51,23 +51,22 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
 # Setup repair can hang logic straight on an input port's net beside its
-# buffer; such loads get a port buffer again.
+# buffer, and the repair after the tree can remove a port's buffer
+# altogether (apb_penable of the compact base); such logic loads get a
+# port buffer again. Registers on a port's net are left as they are, and
+# a port buffer that hold repair made a delay buffer still counts.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set logic {}
-    set buffered 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[regexp {__(clk)?(buf|inv)_} $master]} {
-            set buffered 1
-        } else {
-            lappend logic [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {__(clk)?(buf|inv|dlybuf|dlygate|dlymetal)} [$master getName]] || [$master isSequential]} continue
+        lappend logic [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-    if {!$buffered || ![llength $logic]} continue
+    if {![llength $logic]} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
     insert_buffer -buffer_cell $port_buffer_cell -load_pins $logic \
         -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers \
