@@ -16,7 +16,8 @@ R4-2, a reading of release 1.1 added R5-1 to R5-4, and a reading of the RTL
 change of release 1.2 against the old RTL added R5-5 to R5-7. A reading of
 release 1.2 and of the flow after it added R6-1 to R6-3, and a reviewer
 who had only the requirements, the specification and stepping B's
-patches added R6-4 to R6-11. Each finding is listed in the following table with its severity, the
+patches added R6-4 to R6-11. A reading of the plan of the compact
+derivative added DR-17 to DR-19, and a reading of the repository R7-1. Each finding is listed in the following table with its severity, the
 fix and the test or run that covers it. The status column says whether that
 test or run has been carried out on the design as it stands.
 
@@ -336,4 +337,49 @@ test or run has been carried out on the design as it stands.
      - Minor
      - It stops with an error instead.
      - Bench of ``orthite_hdr_fix`` (``make ci-fix``).
+     - Fixed
+   * - DR-17
+     - The floorplan check held every layout to 46%, so it would either
+       fail the compact derivative, which starts at about 55%, or, once
+       loosened, stop holding the block.
+     - Serious
+     - The check takes each level's utilization, tolerance, aspect, frozen
+       outline and die limit from the level's settings, and still holds
+       ``orthite_hdr`` to the required 46.0%. The derivative's outline is
+       its own, in specification section 12.
+     - ``make compact-floorplan-selftest`` (a CI step): the compact
+       floorplan read against the block's settings fails on utilization
+       (55.14% against 46.0%) and outline, and passes against its own.
+       ``make check-floorplan`` on both bases.
+     - Fixed
+   * - DR-18
+     - A derivative closed directly at 11.111 ns would bypass the required
+       method of an 86 MHz base and a 90 MHz timing ECO.
+     - Serious
+     - ``orthite_hdr_compact`` is closed at 11.627 ns at every layout stage,
+       and ``orthite_hdr_compact_eco`` is made from its routed database by
+       the block's ECO round at 11.111 ns, with the frozen check, the 5%
+       count and equivalence against the compact base's netlist.
+     - ``make compact-eco compact-eco-eq compact-eco-check-grid``; sign-off
+       of ``orthite_hdr_compact_eco`` with ``[frozen]`` from the compact
+       base (run R24).
+     - Fixed
+   * - DR-19
+     - A power limit of 46.72 mW, the 1.3 revision's own figure, fails on
+       that revision, and stepping B's netlist is 2.2% larger than
+       stepping A's.
+     - Minor
+     - The limit is on the compact base at 86 MHz, 1.3 stepping B's
+       44.69 mW plus 1%, so at most 45.1 mW; the compact revision's figure
+       is reported beside the 1.3 revision's.
+     - ``check-release-targets`` with ``--level compact`` after sign-off
+       (run R24); seen to fail on the 1.3 revision's report (46.725 mW).
+     - Fixed
+   * - R7-1
+     - Tags are not always carried by a clone of the repository, so a
+       release named only by its tag could not be found in such a clone.
+     - Minor
+     - The README and the release notes give each release's commit beside
+       its tag.
+     - README, section 1; release notes.
      - Fixed

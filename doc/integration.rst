@@ -14,23 +14,31 @@ Its ports, protocols and registers are specified in the interface
 specification, and its function in the block specification. The block has
 one instance in the camera SoC.
 
-Release 1.3 delivers three layouts of the block, listed in the following
-table. All three have the same ports, pins, outline, macros, grid and
-clock tree, so one LEF abstract serves them all. Software tells the
-steppings apart by the ID register (offset 0x000).
+Release 1.4 delivers five layouts of the block on two outlines, listed in
+the following table. The three layouts of release 1.3 share one outline,
+one set of pins, macros, grid and clock tree, and so one LEF abstract. The
+two compact layouts are a second product for a smaller slot of the same
+shape: they share stepping B's ID and register map, and have a LEF
+abstract of their own. Software tells the steppings apart by the ID
+register (offset 0x000).
 
-===============================  ===========  =========  ===========  ================================
-Layout                           Stepping     clk_core   ID           Clipped long pixel (L = 4095)
-===============================  ===========  =========  ===========  ================================
-``orthite_hdr`` (base)           A            86 MHz     0x4F485231   weight s from the knee rule
-``orthite_hdr_eco`` (revision)   A            90 MHz     0x4F485231   weight s from the knee rule
-``orthite_hdr_fix``              B            86 MHz     0x4F485232   s = 16, output is the short
-                                                                      exposure alone
-===============================  ===========  =========  ===========  ================================
+===============================  ========  ========  ==================  ==========  ==================================
+Layout                           Stepping  clk_core  Die um              ID          LEF abstract
+===============================  ========  ========  ==================  ==========  ==================================
+``orthite_hdr`` (base)           A         86 MHz    3411.82 x 2132.48   0x4F485231  ``build/orthite_hdr/final``
+``orthite_hdr_eco`` (revision)   A         90 MHz    3411.82 x 2132.48   0x4F485231  the base's
+``orthite_hdr_fix``              B         86 MHz    3411.82 x 2132.48   0x4F485232  the base's
+``orthite_hdr_compact``          B         86 MHz    3120.18 x 1950.24   0x4F485232  ``build/orthite_hdr_compact/final``
+``orthite_hdr_compact_eco``      B         90 MHz    3120.18 x 1950.24   0x4F485232  the compact base's
+===============================  ========  ========  ==================  ==========  ==================================
 
-Stepping B is made from the base's masks below metal 1, so a wafer of
-base masks can be finished as either stepping. A 90 MHz layout of
-stepping B is not part of release 1.3.
+In stepping A, a clipped long pixel (L = 4095) takes the weight s from the
+knee rule. In stepping B it takes s = 16, so the output is the short
+exposure alone. Stepping B of the block's outline is made from the base's
+masks below metal 1, so a wafer of base masks can be finished as either
+stepping. On that outline a 90 MHz layout of stepping B is not part of the
+release; the compact revision is stepping B at 90 MHz on the smaller
+outline.
 
 2. Clocks and resets
 ====================
@@ -126,12 +134,16 @@ a new value where the pattern expects the old one.
 6. Views
 ========
 
-The three layouts are delivered with the same set of views, made by make
+The five layouts are delivered with the same set of views, made by make
 from the committed flow. ``make views`` writes the 86 MHz base's views
 into ``build/orthite_hdr/final``, ``make eco eco-gds eco-views`` the
 90 MHz revision's into ``build/orthite_hdr/eco``, and ``make fix fix-gds
 fix-views`` stepping B's into ``build/orthite_hdr_fix/layout``, with the
-same file names as the base's. They are listed in the following table.
+same file names as the base's. ``make compact-views`` and ``make
+compact-eco compact-eco-gds compact-eco-views`` write the compact base's
+and the compact revision's into ``build/orthite_hdr_compact/final`` and
+``build/orthite_hdr_compact/eco``, with the same names again. They are
+listed in the following table.
 
 ==========================================  ==========================================  ================================================
 Base, in ``final/``                         Revision, in ``eco/``                       Content
@@ -148,7 +160,8 @@ Base, in ``final/``                         Revision, in ``eco/``               
 ==========================================  ==========================================  ================================================
 
 The revision and stepping B keep the base's floorplan, pins, macros,
-grid and clock tree, so their LEF abstract is the base's. Each layout has
+grid and clock tree, so their LEF abstract is the base's. The compact
+revision's is the compact base's. Each layout has
 its own timing models and is signed off at its own period (see the
 README's status).
 

@@ -549,3 +549,101 @@ Farthest register from a full group    88.3 um
 A drive-2 spare reaches some 150 um within the slew limit, and a
 ``nor2_2``, with two transistors in series, some 100 um, so the metal ECO
 strings an even number of spare inverters along a longer patch net.
+
+12. Compact derivative
+======================
+
+The compact derivative is stepping B on a die of 16% less area for a
+second SoC, whose slot has the same shape. It is a full-mask layout of
+stepping B's RTL (the patched copy that ``make fix-src`` writes, ID
+0x4F485232), implemented as the block is: a base, ``orthite_hdr_compact``,
+closed at 11.627 ns at every layout stage, and a 90 MHz revision,
+``orthite_hdr_compact_eco``, made from it by the block's ECO round at
+11.111 ns under the same frozen rules and 5% limit. Its ports, pin order,
+macros, grid, tree method and spare mix are those of the block, and its
+settings are ``flow/settings_compact.tcl``, which changes only the
+outline, the rows, the gap mouths and the spare pitch. ``make
+compact-STAGE`` runs any stage of the block on it.
+
+12.1 Outline
+------------
+
+The die may take at most 6,100,000 um2 at 1.6:1 with the long edge south.
+With the block's margins, 703 rows and 6,651 sites give the outline of the
+following table. Utilization is measured as in section 6, on stepping B's
+netlist with scan flops (380,420 um2) and the macros.
+
+==========================  ==========================
+Figure                      Value
+==========================  ==========================
+Core                        3059.460 x 1912.160 um
+Die                         3120.180 x 1950.240 um
+Die area                    6,085,100 um2
+Die margins, west and east  30.360 um
+Die margins, south, north   19.040 um
+Core and die aspect         1.600
+Utilization, floorplan      55.14%
+==========================  ==========================
+
+The floorplan check holds each level to its own settings: 46% and the
+block's outline for ``orthite_hdr`` and its revisions, 55% and this
+outline for the derivative. Read against the block's settings, the
+derivative's floorplan fails on utilization and outline (``make
+compact-floorplan-selftest``).
+
+12.2 Rows, gaps and bands
+-------------------------
+
+Signals cross a macro row only through its gaps, on met2 and met4, so the
+rows were designed from counts on the routed 1.3 base
+(``scripts/row_counts.py``, run R23): the wires that cross each row at
+each gap, the tracks that each gap offers between the halos after the met4
+straps and the router's capacity cuts, and the cell area of each band. In
+the block the central gaps of rows 1 and 2 carried 111 and 140 crossings
+and the outer gaps 4 to 59, against some 496 usable tracks each. A row of
+four macros in the derivative's core leaves 327.1 um for its gaps, so the
+outer gaps take the 60 um minimum and the central gap the rest. The
+following table gives the rows and the bands.
+
+==============  ===========  ===============================================
+Row or band     Height um    Contents and gaps
+==============  ===========  ===============================================
+South band      158.6        input, warp and blend, output, registers; the
+                             105 west pins at two met3 tracks
+Row 1           416.5        short-exposure buffers, gaps 60.3, 206.5 and
+                             60.3 um
+Channel 1       197.6        peak unit, row reader
+Row 2           416.5        long buffers and transpose banks, gaps 60.3,
+                             206.5 and 60.3 um
+Channel 2       197.6        FFT engine, cross power, transpose control
+Row 3           416.5        spectra banks, centred, gap 99.8 um; corners of
+                             796.7 um hold the FFT's twiddle rotators (west)
+                             and cross power (east)
+North band      108.8        the spectra banks' read registers
+==============  ===========  ===============================================
+
+The south band must hold 105 west pins at two met3 tracks, which needs
+142.8 um between the core edge and row 1's halo, and held 121,000 um2 of
+cells in the block, 25% of its free area here. The north band held only
+the spectra's read registers and takes what is left. The channels share
+the remaining height equally, and the corners beside row 3 take what
+channel 2 cannot hold. The outer gaps leave 40 um between halos, so their
+soft blockages reach 20 um into the bands to keep the buses' fan-out out
+of the gap mouths. Macros west of the central gap are rounded to the west
+and those east of it to the east, so that no gap falls under 60 um.
+
+On the routed derivative, the fullest opening is row 2's west gap, whose
+41 crossings (28 of them the FFT's output buses) and side pins take 53% of
+its usable tracks. Every other gap and corner stays under 40%.
+
+12.3 Pins, grid, tree and spares
+--------------------------------
+
+The pins keep the block's edges and order. The 82 south pins stand every
+4.6 um, the pixel group centred in the west half and the status and HDR
+groups in the east half, and the 105 west pins every 1.36 um across the
+south band. The grid is the block's: met1 rails, met4 straps every 55.2 um
+and met5 straps every 61.2 um, joined to each SRAM's ring and fed at the
+west and east edges. The ``clk_core`` tree is built by the block's
+regional method. The spare groups stand every 100 um along the bands and
+every 102.35 um across, a sixth of the macro-row pitch of 614.1 um.

@@ -48,9 +48,9 @@ set spare_pitch_y       102.35
 # Clock tree and repair
 # ------------------------------------------------------------------
 
-# The compact base meets 11.111 ns by +0.296 ns on the flow's extraction,
+# The compact base meets 11.111 ns by +0.273 ns on the flow's extraction,
 # so at the block's 0.150 ns the 90 MHz round finds nothing to repair and
 # the revision would be the base itself, which sign-off's frozen check
-# cannot judge. At 0.350 ns the round sizes the nine cells of the paths
-# under that slack (run R24); at 0.450 and 0.550 ns it sized 17 and 46.
+# cannot judge. At 0.350 ns the round sizes the 14 cells of the paths
+# under that slack (run R24).
 set eco_setup_margin    0.350

@@ -130,12 +130,12 @@ Opening             Width um  Crossings  Demand  Usable  Use
 row 1 gap 1-2       60.3      28         36      105     34%
 row 1 gap 2-3       206.5     126        135     499     27%
 row 1 gap 3-4       60.3      10         23      105     22%
-row 2 gap 1-2       60.3      42         56      105     53%
-row 2 gap 2-3       206.5     116        130     499     26%
+row 2 gap 1-2       60.3      41         56      105     53%
+row 2 gap 2-3       206.5     115        129     499     26%
 row 2 gap 3-4       60.3      6          22      105     21%
 row 3 gap 1-2       99.8      60         76      212     36%
-row 3 west corner   796.7     361        346     2100    16%
-row 3 east corner   796.7     164        158     2100    8%
+row 3 west corner   796.7     361        345     2100    16%
+row 3 east corner   796.7     166        159     2100    8%
 ==================  ========  =========  ======  ======  ====
 
 The placer put the FFT's twiddle rotators in the west corner beside row 3
@@ -144,12 +144,13 @@ channel 2 with most of the cross power (179,596 um2 in that band, 33.8% of
 its free area), and the peak unit and row reader in channel 1. The FFT
 row-crossing check of the placement stage passed with no crossing of a
 macro row inside the pipeline. Row 2's west gap carries the FFT's output
-buses (28 of its 42 crossings) and is the fullest opening, at 53%.
+buses (28 of its 41 crossings) and is the fullest opening, at 53%.
 
-The layout routed with no router violation, with setup slack of +0.812 ns
-at 11.627 ns and +0.296 ns at 11.111 ns at ss_100C_1v60, and hold slack of
-+0.082 ns at ff_n40C_1v95 (flow figures on the extracted wires). Sign-off
-of the layout is run R24.
+The layout routed with no router violation, with setup slack of +0.789 ns
+at 11.627 ns and +0.273 ns at 11.111 ns at ss_100C_1v60, and hold slack of
++0.082 ns at ff_n40C_1v95 (flow figures on the extracted wires, after the
+port-buffer repair of run R24; the counts above are of this layout).
+Sign-off of the layout is run R24.
 
 5. Not done
 ===========

@@ -246,3 +246,13 @@ without fill and taps.
      - ..
      - ..
      - ``r22_compare_faults.rst``
+   * - R23
+     - compact floorplan from counts on the routed 1.3 base; four trials at placement and global route, one failed by one track
+     - 11.627 / 11.111
+     - +0.789 / +0.273
+     - 0 / 0
+     - +0.082
+     - 0
+     - 0
+     - ..
+     - ``r23_compact_floorplan.rst``

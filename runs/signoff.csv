@@ -14,6 +14,36 @@ orthite_hdr,setup_slack_ns,0.60657
 orthite_hdr,synth_cells,32464
 orthite_hdr,timed_endpoints,30280
 orthite_hdr,wire_length_um,2.52736e+06
+orthite_hdr_compact,bench_cycles_per_tile,4289
+orthite_hdr_compact,bench_latency_cycles,3259
+orthite_hdr_compact,cell_area_um2,514073
+orthite_hdr_compact,core_area_um2,5.85018e+06
+orthite_hdr_compact,die_area_um2,6.0851e+06
+orthite_hdr_compact,excepted_endpoints,2318
+orthite_hdr_compact,exceptions,16
+orthite_hdr_compact,hold_slack_ns,0.084873
+orthite_hdr_compact,max_delays_ns,51.627
+orthite_hdr_compact,period_ns,11.627
+orthite_hdr_compact,power_mw,141.427
+orthite_hdr_compact,setup_slack_ns,0.903816
+orthite_hdr_compact,synth_cells,33180
+orthite_hdr_compact,timed_endpoints,30281
+orthite_hdr_compact,wire_length_um,2.41344e+06
+orthite_hdr_compact_eco,bench_cycles_per_tile,4289
+orthite_hdr_compact_eco,bench_latency_cycles,3259
+orthite_hdr_compact_eco,cell_area_um2,514116
+orthite_hdr_compact_eco,core_area_um2,5.85018e+06
+orthite_hdr_compact_eco,die_area_um2,6.0851e+06
+orthite_hdr_compact_eco,excepted_endpoints,2318
+orthite_hdr_compact_eco,exceptions,16
+orthite_hdr_compact_eco,hold_slack_ns,0.084873
+orthite_hdr_compact_eco,max_delays_ns,51.111
+orthite_hdr_compact_eco,period_ns,11.111
+orthite_hdr_compact_eco,power_mw,145.634
+orthite_hdr_compact_eco,setup_slack_ns,0.447518
+orthite_hdr_compact_eco,synth_cells,33180
+orthite_hdr_compact_eco,timed_endpoints,30281
+orthite_hdr_compact_eco,wire_length_um,2.41354e+06
 orthite_hdr_eco,bench_cycles_per_tile,4289
 orthite_hdr_eco,bench_latency_cycles,3259
 orthite_hdr_eco,cell_area_um2,528795
