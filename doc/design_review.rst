@@ -268,7 +268,8 @@ test or run has been carried out on the design as it stands.
        specification and the integration notes say which layout behaves
        how, and a 90 MHz layout of stepping B stays open.
      - Specification, section 10; integration notes.
-     - Open
+     - Open on the block's outline; release 1.4's compact revision is
+       stepping B at 90 MHz on the smaller die (run R24)
    * - R6-5
      - The specification named ``diff_sat`` as the changed register, while
        the RTL patch changes ``horizontal_sat`` from ``diff_long``.

@@ -95,22 +95,23 @@ drop must be budgeted on top of it.
 
 The block's power on the sign-off workload (the testbench's ``workload``
 run on the final netlist with extracted parasitics, typical corner) is
-given in the following table for the three layouts of run R20, in the
-sign-off's own groups. The SRAM figures are estimates: their Liberty view
-is typical only, and each SRAM is counted at its Liberty power plus
-5 mW. Stepping B's spares do not switch, and its rerouted nets add
-under 0.01 mW.
+given in the following table for the three layouts of run R20 and the two
+compact layouts of run R24, in the sign-off's own groups. The SRAM figures
+are estimates: their Liberty view is typical only, and each SRAM is
+counted at its Liberty power plus 5 mW. Stepping B's spares do not
+switch, and its rerouted nets add under 0.01 mW.
 
-=====================================  ============  ================  ============
-Part                                   Base, 86 MHz  Revision, 90 MHz  Stepping B
-=====================================  ============  ================  ============
-Total (e)                              142.42 mW     146.67 mW         142.42 mW
-SRAMs (e)                              97.73 mW      99.94 mW          97.73 mW
-Standard cells                         44.68 mW      46.72 mW          44.69 mW
-of which clock network                 13.34 mW      13.95 mW          13.34 mW
-of which registers                     16.79 mW      17.55 mW          16.80 mW
-of which logic                         14.55 mW      15.23 mW          14.55 mW
-=====================================  ============  ================  ============
+==========================  ==========  ==========  ==========  ==========  ==========
+Part                        Base        Revision    Stepping B  Compact     Compact
+                            86 MHz      90 MHz      86 MHz      86 MHz      90 MHz
+==========================  ==========  ==========  ==========  ==========  ==========
+Total (e)                   142.42 mW   146.67 mW   142.42 mW   141.43 mW   145.63 mW
+SRAMs (e)                   97.73 mW    99.94 mW    97.73 mW    97.74 mW    99.95 mW
+Standard cells              44.68 mW    46.72 mW    44.69 mW    43.69 mW    45.69 mW
+of which clock network      13.34 mW    13.95 mW    13.34 mW    13.41 mW    14.02 mW
+of which registers          16.79 mW    17.55 mW    16.80 mW    16.79 mW    17.55 mW
+of which logic              14.55 mW    15.23 mW    14.55 mW    13.48 mW    14.11 mW
+==========================  ==========  ==========  ==========  ==========  ==========
 
 The clock network's part counts the tree's buffers and gates; the clock pins'
 own power is in the registers' part. The FFT engine runs on 96% of the
@@ -171,7 +172,10 @@ and 1.42 ns at ff_n40C_1v95 in the three layouts of release 1.3 (own
 clock check, run R20; sign-off reads 3.964 ns at ss), against 4.14 ns in
 release 1.2 (run R17) and 5.45 ns in release 1.1 (run R11); the
 revision's and stepping B's tree is the base's. The registers' arrivals
-spread over 0.245, 0.139 and 0.099 ns at these corners. The timing
+spread over 0.245, 0.139 and 0.099 ns at these corners. In the compact
+layouts the insertion is 3.969 ns at ss at sign-off (run R24), and the
+own clock check read 3.85, 2.14 and 1.42 ns at the three corners with a
+spread of 0.255, 0.163 and 0.120 ns (run R23's layout). The timing
 models carry the insertion, so
 the SoC must allow for the input hold that it implies at the slow
 corner, or balance its own clock to the block's.

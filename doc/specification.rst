@@ -437,16 +437,19 @@ The block is made in the layouts of the following table. Each keeps the
 ports, the register map and the reset values of the base, the ID aside,
 so a software driver tells the steppings apart by the ID register alone.
 The 90 MHz revision, which belongs to the next stepping of the sensor
-product, is made from the base and so has stepping A's function; a
-90 MHz layout of stepping B is not made in release 1.3.
+product, is made from the base and so has stepping A's function; on the
+block's outline a 90 MHz layout of stepping B is not made. Stepping B at
+90 MHz exists as the compact derivative's revision (section 12).
 
-================  ==========  ===========  ==============================================
-Layout            Stepping    clk_core     Made by
-================  ==========  ===========  ==============================================
-orthite_hdr       A           11.627 ns    the full flow, with spare cells (section 11)
-orthite_hdr_eco   A           11.111 ns    timing ECO rounds on the routed base
-orthite_hdr_fix   B           11.627 ns    a metal-only functional ECO on the routed base
-================  ==========  ===========  ==============================================
+========================  ==========  ===========  ==============================================
+Layout                    Stepping    clk_core     Made by
+========================  ==========  ===========  ==============================================
+orthite_hdr               A           11.627 ns    the full flow, with spare cells (section 11)
+orthite_hdr_eco           A           11.111 ns    timing ECO rounds on the routed base
+orthite_hdr_fix           B           11.627 ns    a metal-only functional ECO on the routed base
+orthite_hdr_compact       B           11.627 ns    the full flow on the compact outline
+orthite_hdr_compact_eco   B           11.111 ns    the timing ECO round on the routed compact base
+========================  ==========  ===========  ==============================================
 
 10.1 Change of stepping B
 -------------------------
@@ -647,3 +650,36 @@ and met5 straps every 61.2 um, joined to each SRAM's ring and fed at the
 west and east edges. The ``clk_core`` tree is built by the block's
 regional method. The spare groups stand every 100 um along the bands and
 every 102.35 um across, a sixth of the macro-row pitch of 614.1 um.
+
+12.4 Figures
+------------
+
+The figures of the compact layouts are given in the following table, from
+their record run R24 unless another run is named. The sink spread and
+the spares' reach were measured by the own checks on the layout of run
+R23, before the port buffers of run R24. Standard-cell power is the
+sign-off's workload power less the SRAMs' estimate.
+
+=======================================  ===================  ===================
+Figure                                   Compact base         Compact revision
+=======================================  ===================  ===================
+``clk_core`` period                      11.627 ns            11.111 ns
+Setup slack, ss_100C_1v60                +0.904 ns            +0.448 ns
+Hold slack, ff_n40C_1v95                 +0.085 ns            +0.085 ns
+Overflow at global route                 0 (run R23)          ..
+``clk_core`` insertion, ss               3.969 ns             3.969 ns
+Sink spread, ss / tt / ff (own check)    0.255 / 0.163 /      the base's tree
+                                         0.120 ns
+Standard-cell power, workload            43.69 mW             45.69 mW
+Static drop, worst rail                  0.50%                0.51%
+Spare groups, cells, area                239, 4,063,          the base's cells
+                                         28,708 um2
+Farthest register from a full group      129.1 um             ..
+Instances touched by the ECO round       ..                   14 of 51,324
+                                                              (0.027%)
+=======================================  ===================  ===================
+
+The base's standard-cell power lies 1.0 mW under 1.3 stepping B's
+44.69 mW on the block's outline, because the shorter wires of the smaller
+die take 1.1 mW less in the buffers that repair puts on data nets; the
+clock tree takes the same.

@@ -256,3 +256,13 @@ without fill and taps.
      - 0
      - ..
      - ``r23_compact_floorplan.rst``
+   * - R24
+     - record run of the compact base and its 90 MHz revision, both SIGNOFF PASS; port buffers mended
+     - 11.627 / 11.111
+     - +0.904 / +0.448
+     - 0 / 0
+     - +0.085
+     - 0
+     - 0
+     - 514,073
+     - ``r24_compact_record.rst``
