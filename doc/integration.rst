@@ -175,7 +175,7 @@ revision's and stepping B's tree is the base's. The registers' arrivals
 spread over 0.245, 0.139 and 0.099 ns at these corners. In the compact
 layouts the insertion is 3.969 ns at ss at sign-off (run R24), and the
 own clock check read 3.85, 2.14 and 1.42 ns at the three corners with a
-spread of 0.255, 0.163 and 0.120 ns (run R23's layout). The timing
+spread of 0.241, 0.155 and 0.118 ns (run R25). The timing
 models carry the insertion, so
 the SoC must allow for the input hold that it implies at the slow
 corner, or balance its own clock to the block's.

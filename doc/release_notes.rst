@@ -6,12 +6,99 @@
 Orthite-HDR release notes
 =========================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 adds the compact derivative: stepping B laid out anew on a
+die of 16% less area for a second SoC, as a base closed at 86 MHz and a
+90 MHz revision made from it by the block's timing ECO (specification,
+section 12). The three layouts of release 1.3 stay as released. It is
+tagged ``v1.4``. The ``--record`` run R24 signed off the two compact
+layouts, and the ``--release`` run R25 rebuilt all five from a clean
+checkout, with routed DEFs equal to those of R20 and R24, and gave::
+
+    SIGNOFF PASS orthite_hdr: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+    SIGNOFF PASS orthite_hdr_eco: 31 passed; not applicable: rebuilt, levels,
+    faults
+
+    SIGNOFF PASS orthite_hdr_fix: 31 passed; not applicable: rebuilt, levels,
+    faults
+
+    SIGNOFF PASS orthite_hdr_compact: 30 passed; not applicable: frozen,
+    rebuilt, levels, faults
+
+    SIGNOFF PASS orthite_hdr_compact_eco: 31 passed; not applicable: rebuilt,
+    levels, faults
+
+1.1 Changes from release 1.3
+----------------------------
+
+- Two new levels, ``orthite_hdr_compact`` and ``orthite_hdr_compact_eco``,
+  with their own configurations and the locked limits
+  ``signoff/orthite_hdr_compact.limits.toml`` (die at most 6,100,000 um2).
+  ``make compact-STAGE`` runs any stage of the block on stepping B's RTL
+  with the settings of ``flow/settings_compact.tcl``.
+- The compact floorplan was designed from counts on the routed 1.3 base
+  (``scripts/row_counts.py``, run R23): a die of 3120.18 x 1950.24 um at
+  55.14%, outer gaps of 60.3 um and a central gap of 206.5 um in rows 1
+  and 2, bands of 158.6, 197.6, 197.6 and 108.8 um, and soft blockages
+  20 um into the gap mouths.
+- The floorplan check takes each level's utilization, aspect, outline and
+  die limit from its settings, holds the block to 46.0%, and fails on the
+  compact floorplan read against the block's settings (design review,
+  DR-17).
+- The 90 MHz round's setup margin is a layout setting: 0.150 ns for the
+  block, 0.350 ns for the compact base, which meets 11.111 ns before any
+  round (``eco/README.rst``, section 6).
+- Global route buffers an input port again where the repair after the
+  tree removed its buffer; the block's layouts are unchanged by it.
+- ``make signoff`` builds and signs off all five layouts, two sign-off
+  runs side by side.
+- The README and the release notes give each release's commit beside its
+  tag (design review, R7-1).
+
+1.2 Figures
+-----------
+
+The figures of the compact layouts (run R24) beside 1.3 stepping B and
+the 1.3 revision (run R20) are given in the following table.
+
+=================================  ==============  ==============  ==============  ==============
+Figure                             1.3 stepping B  1.3 revision    Compact base    Compact rev.
+=================================  ==============  ==============  ==============  ==============
+Die                                7,275,638 um2   7,275,638 um2   6,085,100 um2   6,085,100 um2
+Period                             11.627 ns       11.111 ns       11.627 ns       11.111 ns
+Setup slack, ss (e)                +0.607 ns       +0.138 ns       +0.904 ns       +0.448 ns
+Hold slack, ff (e)                 +0.069 ns       +0.069 ns       +0.085 ns       +0.085 ns
+``clk_core`` insertion, ss         3.964 ns        3.964 ns        3.969 ns        3.969 ns
+Standard-cell power                44.69 mW        46.72 mW        43.69 mW        45.69 mW
+Instances touched by the ECO       ..              10 (0.019%)     ..              14 (0.027%)
+=================================  ==============  ==============  ==============  ==============
+
+1.3 Open
+--------
+
+- The block's standard-cell power stays above its 35.90 mW target
+  (pending).
+- On the block's outline a 90 MHz layout of stepping B is not made
+  (design review, R6-4); the compact revision is stepping B at 90 MHz on
+  the smaller die.
+- The compact revision's round runs at a setup margin of 0.350 ns, above
+  the base's own slack at 11.111 ns, because at the block's 0.150 ns it
+  changes nothing and sign-off's frozen check cannot judge a revision
+  equal to its base.
+- Only the block's row order was tried for the compact floorplan, with
+  both outer gaps of rows 1 and 2 at 60 um.
+- Mutant survivors 26, 102, 103, 104 and 110 stay as before.
+
+2. Release 1.3
 ==============
 
 Release 1.3 gives the base spare cells and makes stepping B, a change of
 function in metal alone, beside the 86 MHz base and the 90 MHz revision.
-It is tagged ``v1.3``. The ``--record`` run R20 signed off all three
+It is tagged ``v1.3`` on commit ``56919b3``. The ``--record`` run R20 signed off all three
 layouts, and the ``--release`` run R21 rebuilt them from a clean checkout,
 with routed DEFs equal to R20's, and gave::
 
@@ -24,7 +111,7 @@ with routed DEFs equal to R20's, and gave::
     SIGNOFF PASS orthite_hdr_fix: 31 passed; not applicable: rebuilt, levels,
     faults
 
-1.1 Changes from release 1.2
+2.1 Changes from release 1.2
 ----------------------------
 
 - Spare cells: 366 groups of 17 cells (four inverters, two NAND2, two
@@ -50,7 +137,7 @@ with routed DEFs equal to R20's, and gave::
 - The specification derives the region size of the gate copies from the
   leaves' fanout.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures of runs R20 and R21 against release 1.2 (run R17) are given
@@ -68,16 +155,16 @@ Standard-cell power, revision     48.04 mW        46.72 mW        ..
 Instances, placed                 48,320          52,798          52,798
 ================================  ==============  ==============  ==============
 
-1.3 Open
+2.3 Open
 --------
 
 - Standard-cell power stays above its 35.90 mW target (pending).
 - A 90 MHz layout of stepping B is not made (design review, R6-4).
 - The directed tests of stepping B leave gaps (design review, R6-9):
   no pixel tests bits 11 to 4 of the full-scale compare on its own.
-  Main closes that gap after the release (section 1.4).
+  Main closes that gap after the release (section 2.4).
 
-1.4 Changes on main after release 1.3
+2.4 Changes on main after release 1.3
 -------------------------------------
 
 Stepping B's directed window holds eight or nine long pixels at
@@ -90,13 +177,14 @@ the layouts are those of release 1.3; stepping B's bench, gate-level
 simulation, RTL checks, coverage and mutants were run again on the new
 data (run R22), the rest of its sign-off was not.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 redesigns the ``clk_core`` tree, measures the block's power
 and documents it for the SoC. Both revisions are signed off: the figures
 below come from run R17, made with ``--release`` on a clean checkout of
-commit ``01a6b70`` after the ``--record`` run R16::
+commit ``01a6b70`` after the ``--record`` run R16, and is tagged ``v1.2``
+on commit ``0fa5011``::
 
     SIGNOFF PASS orthite_hdr: 29 passed; not applicable: lock, frozen,
     rebuilt, levels, faults
@@ -104,7 +192,7 @@ commit ``01a6b70`` after the ``--record`` run R16::
     SIGNOFF PASS orthite_hdr_eco: 30 passed; not applicable: lock, rebuilt,
     levels, faults
 
-2.1 Changes from release 1.1
+3.1 Changes from release 1.1
 ----------------------------
 
 - Clock tree: each unit clock gate is copied for every 200 of its
@@ -131,7 +219,7 @@ commit ``01a6b70`` after the ``--record`` run R16::
   placement split the FFT pipeline across the middle macro row, which the
   placement's crossing check refuses. The RTL is release 1.1's.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The following table gives the sign-off figures against release 1.1's
@@ -161,7 +249,7 @@ clock power grows while the insertion falls (run R13). Of the standard
 cells' 45.92 mW, the clock tree and gates take 13.85 mW, the registers
 16.85 mW and the logic with the layout buffers 15.22 mW (run R16).
 
-2.3 Open items
+3.3 Open items
 --------------
 
 - The two missed targets of release 1.2. The tree's trunk strings a
@@ -174,7 +262,7 @@ cells' 45.92 mW, the clock tree and gates take 13.85 mW, the registers
   surviving mutants 26, 102, 103, 104 and 110, and the shift fit's rms of
   0.103 px.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 signs off both revisions: the 86 MHz base and the 90 MHz
@@ -182,9 +270,10 @@ revision made from it by one timing ECO round. Both are rebuilt from a
 clean checkout by ``make signoff``, which runs every stage to GDS and
 views, the whole sign-off of both and every own check. The figures below
 come from that run, run R11, made with ``--release`` at commit
-``63db88a`` after a ``--record`` run.
+``63db88a`` after a ``--record`` run. It is tagged ``v1.1`` on commit
+``eb3768d``.
 
-3.1 Changes from release 1.0
+4.1 Changes from release 1.0
 ----------------------------
 
 - Synthesis times ``clk_core`` at the revision's 11.111 ns, so that the
@@ -213,7 +302,7 @@ come from that run, run R11, made with ``--release`` at commit
 Outline, macros, pins, grid, RTL, constraints and testbench are those of
 release 1.0.
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 The sign-off command gave these verdicts in run R11::
@@ -226,7 +315,7 @@ The sign-off command gave these verdicts in run R11::
 
 Every own check passed on both layouts (``runs/r11_release.rst``).
 
-3.3 The 90 MHz revision
+4.3 The 90 MHz revision
 -----------------------
 
 ECO round 1 at 11.111 ns resized 7 of the base's 46,627 instances
@@ -237,7 +326,7 @@ logic, clock tree, pins, outline, grid and macros unchanged. Setup slack
 is +0.151 ns at 11.111 ns and hold slack +0.129 ns at ff_n40C_1v95; the
 base has +0.637 ns at 11.627 ns and +0.129 ns.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 - Estimates: the SRAM read paths, and with them the setup and hold
@@ -252,7 +341,7 @@ base has +0.637 ns at 11.627 ns and +0.129 ns.
   them, so that wire starts at logic. The row reader still spans the
   middle macro row (``build/orthite_hdr/place/crossings.txt``).
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is the 86 MHz base block, signed off, with the 90 MHz timing
@@ -260,8 +349,9 @@ revision delivered alongside it and not signed off. Both revisions are
 rebuilt from a clean checkout by ``make signoff``, which runs every stage
 to GDS and views, the whole sign-off of both and every own check. The
 figures below come from that run, run R09, made at commit ``2cf7376``.
+It is tagged ``v1.0`` on commit ``e0e3f3a``.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 - RTL of the block (``rtl/``), frozen at commit ``bf84edc``, with the
@@ -278,7 +368,7 @@ figures below come from that run, run R09, made at commit ``2cf7376``.
 - The pin order (``flow/pin_order.csv``), given as a table in the
   integration notes, section 7.
 
-4.2 Verdicts
+5.2 Verdicts
 ------------
 
 The sign-off command gave these verdicts in run R09::
@@ -292,7 +382,7 @@ The sign-off command gave these verdicts in run R09::
 Every own check passed on both layouts (``runs/r09_release.rst``). The
 base is signed off; the revision is not.
 
-4.3 The 90 MHz revision
+5.3 The 90 MHz revision
 -----------------------
 
 The revision is made by one ECO round on the routed base: 22 instances
@@ -303,7 +393,7 @@ the own grid and macro check find the logic, clock tree, pins, outline,
 grid and macros unchanged. Two further rounds, with register sizing,
 like-pin swaps, copies and legal moves, changed no cell and were stopped.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 - ``orthite_hdr_eco:slack``: the 90 MHz revision misses 11.111 ns by

@@ -655,10 +655,9 @@ every 102.35 um across, a sixth of the macro-row pitch of 614.1 um.
 ------------
 
 The figures of the compact layouts are given in the following table, from
-their record run R24 unless another run is named. The sink spread and
-the spares' reach were measured by the own checks on the layout of run
-R23, before the port buffers of run R24. Standard-cell power is the
-sign-off's workload power less the SRAMs' estimate.
+their record run R24, and from the own checks of the release run R25 on
+the same layouts for the sink spread and the spares' reach. Standard-cell
+power is the sign-off's workload power less the SRAMs' estimate.
 
 =======================================  ===================  ===================
 Figure                                   Compact base         Compact revision
@@ -668,8 +667,8 @@ Setup slack, ss_100C_1v60                +0.904 ns            +0.448 ns
 Hold slack, ff_n40C_1v95                 +0.085 ns            +0.085 ns
 Overflow at global route                 0 (run R23)          ..
 ``clk_core`` insertion, ss               3.969 ns             3.969 ns
-Sink spread, ss / tt / ff (own check)    0.255 / 0.163 /      the base's tree
-                                         0.120 ns
+Sink spread, ss / tt / ff (own check)    0.241 / 0.155 /      the base's tree
+                                         0.118 ns
 Standard-cell power, workload            43.69 mW             45.69 mW
 Static drop, worst rail                  0.50%                0.51%
 Spare groups, cells, area                239, 4,063,          the base's cells

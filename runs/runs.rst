@@ -266,3 +266,13 @@ without fill and taps.
      - 0
      - 514,073
      - ``r24_compact_record.rst``
+   * - R25
+     - release run of release 1.4 from a clean checkout, all five layouts SIGNOFF PASS with ``--release``, DEFs as R20's and R24's
+     - 11.627 / 11.111
+     - +0.904 / +0.448 (compact)
+     - 0 / 0
+     - +0.085 (compact)
+     - 0
+     - 0
+     - 514,073 (compact)
+     - ``r25_release.rst``
