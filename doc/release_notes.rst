@@ -13,7 +13,7 @@ Release 1.4 adds the compact derivative: stepping B laid out anew on a
 die of 16% less area for a second SoC, as a base closed at 86 MHz and a
 90 MHz revision made from it by the block's timing ECO (specification,
 section 12). The three layouts of release 1.3 stay as released. It is
-tagged ``v1.4``. The ``--record`` run R24 signed off the two compact
+tagged ``v1.4`` on commit ``00750b1``. The ``--record`` run R24 signed off the two compact
 layouts, and the ``--release`` run R25 rebuilt all five from a clean
 checkout, with routed DEFs equal to those of R20 and R24, and gave::
 
