@@ -80,6 +80,30 @@ wires of the smaller die save on the data nets, and the tree costs about
 the same. The compact revision's 45.69 mW lies 1.03 mW under the 1.3
 revision's 46.72 mW.
 
+The breakdown by kind of cell and by unit is given in the following
+table for the compact base and the 1.3 base, from ``make power-tables``
+of the release run R25 (both layouts as in R24 and R20). The unit rows
+add up the clock, register and logic power of each unit's own cells;
+the tree's cells count under clock tree and the repair buffers on data
+nets under layout buffers.
+
+===================================  ============  ============
+Kind or unit                         1.3 base      Compact base
+===================================  ============  ============
+Clock tree buffers, padding, gates   13.11 mW      13.18 mW
+Other clock cells                    1.69 mW       0.86 mW
+Registers                            16.82 mW      16.81 mW
+Logic                                13.06 mW      12.84 mW
+Standard cells                       44.68 mW      43.69 mW
+``u_fft``                            12.14 mW      12.10 mW
+Clock tree (unit)                    12.74 mW      12.05 mW
+Layout buffers                       8.52 mW       7.45 mW
+``u_cross_power``                    2.74 mW       2.74 mW
+``u_transpose``                      2.18 mW       2.20 mW
+``u_warp_blend``                     1.34 mW       1.34 mW
+Other units                          5.04 mW       5.81 mW
+===================================  ============  ============
+
 4. Not done
 ===========
 
