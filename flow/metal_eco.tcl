@@ -90,7 +90,7 @@ for {set bit 0} {$bit < 12} {incr bit} {
     dict set inputs long_pixel\[$bit\] [[flop_pin u_warp_blend.diff_long\[$bit\] Q] getNet]
     dict set inputs apb_paddr\[$bit\]  [port_net apb_paddr\[$bit\]]
 }
-foreach {patch_port register count} {sat u_warp_blend.horizontal_sat 5 rdata u_regs.apb_prdata 2} {
+foreach {patch_port register count} {sat u_warp_blend.horizontal_sat 5 rdata u_regs.read_data 2} {
     for {set bit 0} {$bit < $count} {incr bit} {
         set d_pin [flop_pin $register\[$bit\] D]
         dict set inputs    ${patch_port}_next_a\[$bit\] [$d_pin getNet]

@@ -33,7 +33,7 @@ FIX_CELL_TOLERANCE_PCT := 5
 # as in the netlists without the kind of flop
 FIX_POINTS := u_warp_blend.horizontal_sat[0] u_warp_blend.horizontal_sat[1] u_warp_blend.horizontal_sat[2] \
               u_warp_blend.horizontal_sat[3] u_warp_blend.horizontal_sat[4] \
-              u_regs.apb_prdata[0] u_regs.apb_prdata[1]
+              u_regs.read_data[0] u_regs.read_data[1]
 
 # ------------------------------------------------------------------
 # Patched sources

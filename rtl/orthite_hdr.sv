@@ -83,6 +83,7 @@ module orthite_hdr
     .rst_n           (rst_core_sync_n),
     .clk_apb         (clk_apb),
     .rst_apb_n       (rst_apb_sync_n),
+    .rst_apb_pin_n   (rst_apb_n),
     .apb_paddr       (apb_paddr),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),

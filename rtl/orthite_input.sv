@@ -253,15 +253,17 @@ module orthite_input
   // ----------------------------------------------------------------
 
   // pix_ready is registered, so a beat may already be on its way when
-  // the state below is computed. A window that could take its last beat
-  // in this cycle closes the port for one cycle, and a marked beat in
-  // this cycle closes it through the only gate level on the port inputs.
+  // the state below is computed. A beat that takes a window's last slot in
+  // this cycle closes the port, a first beat accepted in this cycle keeps
+  // it open for the window it starts, and a marked beat in this cycle
+  // closes it; these terms are the only gate levels on the port inputs.
   logic       held_next;
   logic       next_buf_next;
   logic [1:0] buf_busy_next;
   logic       last_slot_next;
   logic       ready_open;
   logic       ready_idle;
+  logic       ready_first;
   logic       ready_stop;
 
   assign held_next      = early_first || (held && !start_held);
@@ -279,10 +281,11 @@ module orthite_input
     end
   end
 
-  assign ready_open = (state_next == WINDOW_OPEN) && !(last_slot_next && pix_ready);
+  assign ready_open = (state_next == WINDOW_OPEN) && !(last_slot_next && pix_valid && pix_ready);
   assign ready_idle = (state_next == WINDOW_IDLE) && !held_next && enable && settings_valid &&
                       admit_open && !buf_busy_next[next_buf_next];
-  assign ready_stop = pix_valid && pix_ready &&
+  assign ready_first = pix_valid && pix_ready && pix_first && (state_next == WINDOW_IDLE);
+  assign ready_stop  = pix_valid && pix_ready &&
                       (pix_last || (pix_first && (state_next == WINDOW_OPEN)));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -290,7 +293,7 @@ module orthite_input
       pix_ready <= 1'b0;
       buf_busy  <= '0;
     end else begin
-      pix_ready <= (ready_open || ready_idle) && !ready_stop;
+      pix_ready <= (ready_open || ready_idle || ready_first) && !ready_stop;
       buf_busy  <= buf_busy_next;
     end
   end

@@ -9,6 +9,7 @@ module orthite_regs
   input  logic        rst_n,
   input  logic        clk_apb,
   input  logic        rst_apb_n,
+  input  logic        rst_apb_pin_n,
 
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
@@ -52,6 +53,8 @@ module orthite_regs
   logic        event_ack;
   logic [51:0] event_hold;
 
+  logic        apb_open;
+  logic        read_error;
   logic        write_access;
   logic        core_register;
   logic        address_known;
@@ -95,8 +98,23 @@ module orthite_regs
     .q     (core_busy_apb)
   );
 
+  // Port state
+  // This flop clears with the reset pin itself and sets at the first
+  // clk_apb edge after its release, so in an access phase it shows whether
+  // rst_apb_n was low at the edge that ended the setup phase. Only the
+  // response below reads it, one whole clk_apb cycle before the master
+  // samples that response, which resolves a release close to the edge.
+  always_ff @(posedge clk_apb or negedge rst_apb_pin_n) begin
+    if (!rst_apb_pin_n) begin
+      apb_open <= 1'b0;
+    end else begin
+      apb_open <= 1'b1;
+    end
+  end
+
   // Access decode
-  assign write_access = apb_psel & apb_penable & apb_pwrite;
+  // A write that was refused in its setup phase writes nothing.
+  assign write_access = apb_psel & apb_penable & apb_pwrite & ~read_error;
 
   always_comb begin
     core_register = 1'b0;
@@ -144,23 +162,31 @@ module orthite_regs
 
   // Read data and error
   // Both are registered in every cycle, so the access phase sees them
-  // straight from flops. They have no reset, which lets an access that
-  // starts in the first cycle after rst_apb_n rises read the reset values
-  // while the synchronized reset is still low.
+  // through one gate from flops. They have no reset, which lets a read
+  // that starts in the first cycle after rst_apb_n rises read the reset
+  // values while the synchronized reset is still low. A write is refused
+  // until the synchronized reset has ended, since the registers would drop
+  // it, and any access while the reset pin was low is refused in its
+  // access phase.
+  logic [31:0] read_data;
+
   always_ff @(posedge clk_apb) begin
-    if (apb_psel && (!address_known || (core_register && !core_running_apb))) begin
-      apb_prdata  <= 32'd0;
-      apb_pslverr <= 1'b1;
+    if (apb_psel && (!address_known || (core_register && !core_running_apb) ||
+                     (apb_pwrite && !rst_apb_n))) begin
+      read_data  <= 32'd0;
+      read_error <= 1'b1;
     end else if (apb_psel && !apb_pwrite) begin
-      apb_prdata  <= read_value;
-      apb_pslverr <= 1'b0;
+      read_data  <= read_value;
+      read_error <= 1'b0;
     end else begin
-      apb_prdata  <= 32'd0;
-      apb_pslverr <= 1'b0;
+      read_data  <= 32'd0;
+      read_error <= 1'b0;
     end
   end
 
-  assign apb_pready = 1'b1;
+  assign apb_prdata  = apb_open ? read_data : 32'd0;
+  assign apb_pslverr = read_error | ~apb_open;
+  assign apb_pready  = 1'b1;
 
   // Settings registers
   // The ratio is clamped after the bits above 12 are dropped.
@@ -240,10 +266,11 @@ module orthite_regs
     end
   end
 
-  // The hold register has no reset, so its value stays stable across an
-  // APB reset while the core may still be sampling it.
+  // The hold register has no reset and loads only outside the register
+  // reset, so its value stays stable from request to acknowledge, across
+  // an APB reset too, while the core may still be sampling it.
   always_ff @(posedge clk_apb) begin
-    if (!settings_req && !settings_ack_apb && resend_pending) begin
+    if (rst_apb_n && !settings_req && !settings_ack_apb && resend_pending) begin
       settings_hold.enable      <= reg_enable;
       settings_hold.ratio       <= reg_ratio;
       settings_hold.ghost_thr   <= reg_ghost_thr;
@@ -271,8 +298,6 @@ module orthite_regs
     if (!rst_apb_n) begin
       event_ack  <= 1'b0;
       reg_sticky <= 4'd0;
-      reg_tiles  <= 16'd0;
-      reg_last   <= 32'd0;
     end else begin
       if (event_req_apb && !event_ack && core_running_apb) begin
         event_ack <= 1'b1;
@@ -282,15 +307,22 @@ module orthite_regs
 
       if (!core_running_apb) begin
         reg_sticky <= 4'd0;
-        reg_tiles  <= 16'd0;
-        reg_last   <= 32'd0;
       end else begin
         reg_sticky <= (reg_sticky & ~sticky_clear) | sticky_set;
-        if (event_req_apb && !event_ack) begin
-          reg_tiles <= event_hold[47:32];
-          reg_last  <= event_hold[31:0];
-        end
       end
+    end
+  end
+
+  // TILES and LAST belong to the core reset alone: they have no register
+  // reset, are cleared while the core is in reset, and keep their values
+  // across a register reset, while the event handshake is held in reset.
+  always_ff @(posedge clk_apb) begin
+    if (!core_running_apb) begin
+      reg_tiles <= 16'd0;
+      reg_last  <= 32'd0;
+    end else if (event_req_apb && !event_ack) begin
+      reg_tiles <= event_hold[47:32];
+      reg_last  <= event_hold[31:0];
     end
   end
 

@@ -637,6 +637,13 @@ module orthite_transpose
 
   assign result_tag = result_buf ? tag_b : tag_a;
 
+  // The warp reads the tile's window through port 0 of the pixel memories,
+  // which the input writes while the window arrives, so it starts only
+  // once the window's last beat is written.
+  logic warp_take;
+
+  assign warp_take = result_valid && !warp_busy && !sts_full && buf_full[result_buf];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_request     <= 1'b0;
@@ -668,7 +675,7 @@ module orthite_transpose
         fit_busy     <= 1'b0;
         result_valid <= 1'b1;
         result_buf   <= fit_buf;
-      end else if (result_valid && !warp_busy && !sts_full) begin
+      end else if (warp_take) begin
         result_valid <= 1'b0;
         warp_busy    <= 1'b1;
         warp_buf     <= result_buf;
@@ -690,7 +697,7 @@ module orthite_transpose
       result_ghosted <= peak_ghosted;
       result_no_peak <= peak_no_peak;
     end
-    if (result_valid && !warp_busy && !sts_full) begin
+    if (warp_take) begin
       warp_sx      <= result_sx;
       warp_sy      <= result_sy;
       warp_ghosted <= result_ghosted;
