@@ -45,7 +45,12 @@ set macro_top_offset    0.8
 set min_gap             60.0
 set centre_gap          100.0
 set macro_halo          10.0
-set gap_mouth           0.0
+
+# The soft blockages reach 20 um into the bands, so the buses that fan
+# out of the gaps find the macro corners free. Without them the block's
+# band below u_transpose_1's west corner reached 117% of the routable
+# tracks and global route kept one track of overflow there (run R27).
+set gap_mouth           20.0
 
 # Pins
 set pin_order_file      flow/pin_order.csv

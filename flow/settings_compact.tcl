@@ -33,10 +33,6 @@ set macro_rows {
     {200 N centre {u_spectra_0 u_spectra_1}}
 }
 
-# The 60 um gaps leave 40 um between halos, so the soft blockages reach
-# 20 um into the bands to keep the gap mouths free for the buses.
-set gap_mouth           20.0
-
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------

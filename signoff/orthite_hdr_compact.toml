@@ -95,6 +95,17 @@ scheme = "qualified"
 from   = ["u_regs.event_hold"]
 reason = "status copy held stable from request to acknowledge, taken on the synchronized request"
 
+# The flop that qualifies the APB response takes the reset pin in one
+# stage: it feeds only apb_prdata and apb_pslverr in the access phase,
+# which the master samples a whole clk_apb cycle later, and that cycle
+# resolves a release close to an edge. The scheme checks need two stages.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_apb_n"]
+to     = ["u_regs.apb_open"]
+reason = "one flop qualifies the APB response in the access phase, sampled by the master one clk_apb cycle later"
+
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
