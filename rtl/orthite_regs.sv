@@ -442,4 +442,14 @@ module orthite_regs
     end
   end
 
+  // ----------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------
+
+  // The core may take the hold register while its synchronized request is
+  // up and not yet acknowledged, in a register reset too, so the register
+  // must not change at a clk_apb edge inside that time.
+  settings_hold_stable: assert property (@(posedge clk_apb)
+    (settings_req_core && !settings_ack_core) |=> $stable(settings_hold));
+
 endmodule
