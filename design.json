@@ -66,7 +66,8 @@
       "+test=framing",
       "+test=settings",
       "+test=extremes",
-      "+test=apb"
+      "+test=apb",
+      "+test=pauses_and_reset_edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# compare_faults.py  Stepping B's directed runs against compare faults
+# compare_faults.py  Stepping B's directed run against compare faults
 # ------------------------------------------------------------------
 
 import argparse
@@ -14,7 +14,8 @@ from pathlib import Path
 
 RTL_FILE = "rtl/orthite_warp_blend.sv"
 COMPARE = "(diff_long == 12'hFFF)"
-RUNS = ["clipped_reset_knee", "clipped_knee_limits"]
+RUN = "clipped_knees"
+PARTS = ["reset_knee", "knee_limits"]
 CONFIG_SRC = "build/orthite_hdr_fix/src/"
 
 
@@ -37,7 +38,7 @@ def make_variant(src, out, config, bit):
     if src_text not in text:
         raise RuntimeError(f"{design}: the copy's own path {src_text} is not in it")
     settings = json.loads(text.replace(src_text, str(variant / "src")))
-    settings["bench"]["plusargs"] = [f"+test={run}" for run in RUNS]
+    settings["bench"]["plusargs"] = [f"+test={RUN} +part={part}" for part in PARTS]
     design.write_text(json.dumps(settings, indent=2) + "\n")
 
     text = Path(config).read_text()
@@ -47,15 +48,16 @@ def make_variant(src, out, config, bit):
     return variant
 
 
-# Caught only where both directed runs fail on a pixel; a run that stops
-# for any other reason leaves the fault undecided.
+# Caught only where both parts of the directed run, each in a run of its
+# own, fail on a pixel; a run that stops for any other reason leaves the
+# fault undecided.
 def judge(log):
     if re.search(r"^PASS  bench", log, re.M):
         return "survived"
     if not re.search(r"^FAIL  bench", log, re.M):
         return "undecided"
-    for run in RUNS:
-        if not re.search(rf"fail run/test={run}: BENCH FAIL tile \d+ pixel", log):
+    for part in PARTS:
+        if not re.search(rf"fail run/test={RUN},part={part}: BENCH FAIL tile \d+ pixel", log):
             return "undecided"
     return "caught"
 
@@ -72,7 +74,7 @@ def run_variant(out, config, bit):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run stepping B's directed runs on copies whose "
+    parser = argparse.ArgumentParser(description="Run the parts of stepping B's directed run on copies whose "
                                                  "full-scale compare ignores one bit.")
     parser.add_argument("--src", required=True, help="patched copy of stepping B")
     parser.add_argument("--config", required=True, help="sign-off configuration of stepping B")
@@ -91,7 +93,7 @@ def main():
 
     verdicts = [verdict for _, verdict, _ in results]
     if verdicts.count("caught") == len(verdicts):
-        print(f"PASS: all {len(verdicts)} compare faults caught by both directed runs")
+        print(f"PASS: all {len(verdicts)} compare faults caught by both parts of the directed run")
         return 0
     print(f"FAIL: {verdicts.count('survived')} survived, {verdicts.count('undecided')} undecided "
           f"of {len(verdicts)} compare faults")

@@ -11,6 +11,7 @@ module orthite_hdr_tb;
   // ------------------------------------------------------------------
 
   localparam int TILE_PIXELS   = 1024;
+  localparam int WINDOW_BEATS  = 1600;
   localparam int BEAT_DEPTH    = 1 << 17;
   localparam int SEGMENT_WORDS = 7;
   localparam int SEGMENT_DEPTH = 128;
@@ -150,12 +151,14 @@ module orthite_hdr_tb;
   // ------------------------------------------------------------------
 
   string       test           = "workload";
+  string       part           = "";
   int          seed           = 1;
   real         core_period_ns = 11.627;
   real         reset_min_ns   = 80.0;
 
   initial begin
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("part=%s", part));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     if (4.0 * core_period_ns > reset_min_ns) begin
@@ -305,6 +308,8 @@ module orthite_hdr_tb;
   longint      beats_accepted   = 0;
   longint      segment_end_cycle [QUEUE_DEPTH];
   logic [31:0] driver_random    = 32'h2;
+  int          pause_beat       = -1;
+  int          pause_cycles     = 0;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -336,6 +341,9 @@ module orthite_hdr_tb;
           if (driver_random[31:24] == 8'hFF) begin
             driver_gap = 50 + int'(driver_random[23:16]);
           end
+        end
+        if (driver_beat == pause_beat) begin
+          driver_gap = pause_cycles;
         end
       end
 
@@ -522,6 +530,68 @@ module orthite_hdr_tb;
     fail("run time limit reached");
     $display("BENCH FAIL watchdog");
     $finish;
+  end
+
+  // ------------------------------------------------------------------
+  // Window monitor
+  // ------------------------------------------------------------------
+
+  // pix_ready must stay 1 from a window's first accepted beat to its last,
+  // and a tile's first HDR pixel must follow its window's last beat. Only
+  // runs of well-formed windows turn these checks on, because a malformed
+  // window closes pix_ready early.
+  logic window_checks_on = 1'b0;
+  logic window_open      = 1'b0;
+  logic ready_dropped    = 1'b0;
+  logic tile_offered     = 1'b0;
+  int   window_beats     = 0;
+  int   windows_closed   = 0;
+  int   tiles_begun      = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      window_open    = 1'b0;
+      tile_offered   = 1'b0;
+      windows_closed = 0;
+      tiles_begun    = 0;
+    end else if (window_checks_on) begin
+
+      // first HDR pixel
+      if (hdr_valid === 1'b1 && hdr_first === 1'b1 && !tile_offered) begin
+        if (tiles_begun >= windows_closed) begin
+          fail($sformatf("first HDR pixel of tile %0d offered before its window's last beat (beat %0d)",
+                         tiles_begun, window_beats - 1));
+        end
+        tiles_begun++;
+        tile_offered = 1'b1;
+      end
+      if (hdr_valid === 1'b1 && hdr_ready && hdr_last === 1'b1) begin
+        tile_offered = 1'b0;
+      end
+
+      // pix_ready held open
+      if (window_open && pix_ready !== 1'b1 && !ready_dropped) begin
+        fail($sformatf("pix_ready %b after beat %0d of window %0d, before its last beat",
+                       pix_ready, window_beats - 1, windows_closed));
+        ready_dropped = 1'b1;
+      end
+
+      // beats
+      if (pix_valid && pix_ready === 1'b1) begin
+        if (pix_first) begin
+          window_open   = 1'b1;
+          window_beats  = 0;
+          ready_dropped = 1'b0;
+        end
+        if (window_open) begin
+          window_beats++;
+          if (pix_last || window_beats == WINDOW_BEATS) begin
+            window_open = 1'b0;
+            windows_closed++;
+          end
+        end
+      end
+    end
   end
 
   // ------------------------------------------------------------------
@@ -1187,6 +1257,399 @@ module orthite_hdr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run parts and clk_apb phase
+  // ------------------------------------------------------------------
+
+  localparam real EDGE_MARGIN_NS = 2.0;
+
+  // +part=NAME runs one part of a run alone.
+  logic part_found = 1'b0;
+
+  function automatic logic part_on(input string name);
+    if (part == name) begin
+      part_found = 1'b1;
+    end
+    return part == "" || part == name;
+  endfunction
+
+  real apb_rise_ns = 0.0;
+
+  always @(posedge clk_apb) begin
+    apb_rise_ns = $realtime;
+  end
+
+  // Resets move at least EDGE_MARGIN_NS away from a rising clk_apb edge,
+  // since one closer may be seen at either edge.
+  function automatic logic apb_edge_clear(input real at);
+    real phase;
+    phase = at - apb_rise_ns;
+    phase = phase - APB_PERIOD_NS * $floor(phase / APB_PERIOD_NS);
+    return phase >= EDGE_MARGIN_NS && phase <= APB_PERIOD_NS - EDGE_MARGIN_NS;
+  endfunction
+
+  task automatic note_apb_reset();
+    current_ratio = RATIO_RESET;
+    current_ghost = GHOST_RESET;
+    current_sat   = SAT_RESET;
+    sticky_base   = status_pos;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Pauses inside windows
+  // ------------------------------------------------------------------
+
+  localparam int PAUSE_BEAT     = 1500;
+  localparam int LAST_BEAT      = WINDOW_BEATS - 1;
+  localparam int ENABLE_OFFSETS = 6;
+
+  // pix_valid is held at 0 for the given cycles ahead of the given beat.
+  task automatic send_paused(input int segment, input int beat, input int cycles);
+    pause_beat   = beat;
+    pause_cycles = cycles;
+    queue_segment(segment);
+    wait_input_idle();
+    pause_beat = -1;
+  endtask
+
+  // The core takes CTRL.enable = 0 on the third clk_core edge after the
+  // clk_apb edge at which the request rises. The first beat is offered
+  // offset cycles after that edge, so that in one point of the sweep it
+  // is accepted in the very cycle of the take.
+  task automatic enable_off_at_first_beat(input int segment, input int offset);
+    int started;
+    drain();
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_settings_taken();
+    wait_core_cycles(8);
+    if (pix_ready !== 1'b1) begin
+      fail("pix_ready 0 with the input idle and CTRL.enable = 1");
+    end
+
+    apb_write(ADDR_CTRL, 32'h0);
+    @(posedge clk_apb);
+    repeat (offset) @(posedge clk_core);
+    #1.0;
+    started = segments_started;
+    queue_segment(segment);
+    wait_core_cycles(40);
+    if (segments_started == started) begin
+      $display("INFO first beat %0d cycles after the enable request: the window waits for CTRL.enable", offset);
+      apb_write(ADDR_CTRL, 32'h1);
+    end else begin
+      $display("INFO first beat %0d cycles after the enable request: the window started", offset);
+    end
+    wait_input_idle();
+  endtask
+
+  // rst_apb_n falls in the middle of the clk_core cycle given by
+  // reset_cycle, and the first beat is queued in that of queue_cycle, so
+  // that with both 0 it is accepted in the first cycle after the fall.
+  task automatic apb_reset_at_first_beat(input int segment, input int reset_cycle, input int queue_cycle);
+    real asserted_at;
+    drain();
+    wait_settings_taken();
+    do begin
+      @(negedge clk_core);
+    end while (!apb_edge_clear($realtime + reset_cycle * core_period_ns));
+
+    for (int cycle = 0; cycle < 2; cycle++) begin
+      if (cycle == reset_cycle) begin
+        rst_apb_n   = 1'b0;
+        asserted_at = $realtime;
+      end
+      if (cycle == queue_cycle) begin
+        queue_segment(segment);
+      end
+      @(negedge clk_core);
+    end
+
+    #(reset_min_ns - ($realtime - asserted_at));
+    while (!apb_edge_clear($realtime)) begin
+      #1.0;
+    end
+    rst_apb_n = 1'b1;
+    note_apb_reset();
+    wait_settings_taken();
+    wait_input_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register reset edges
+  // ------------------------------------------------------------------
+
+  localparam int RELEASE_EDGES = 8;
+  localparam int HOLD_TRIES    = 4;
+  localparam int HOLD_HITS     = 2;
+
+  // rst_apb_n falls 5 ns after a rising clk_apb edge and rises 5 ns after
+  // the edge that ends the given number of cycles, where the task returns.
+  task automatic apb_reset_pulse(input int cycles);
+    @(posedge clk_apb);
+    #5.0;
+    rst_apb_n = 1'b0;
+    repeat (cycles) @(posedge clk_apb);
+    #5.0;
+    rst_apb_n = 1'b1;
+    note_apb_reset();
+  endtask
+
+  // An access whose setup phase ends at the given rising edge after the
+  // release, started at most 15 ns after the release
+  task automatic access_at_edge(input int edge_number, input logic write, input logic [11:0] address,
+                                input logic [31:0] wdata, output logic [31:0] rdata, output logic slverr);
+    repeat (edge_number - 1) @(posedge clk_apb);
+    #1.0;
+    apb_transfer(write, address, wdata, rdata, slverr);
+  endtask
+
+  task automatic refused_around_reset();
+    logic [31:0] rdata;
+    logic        slverr;
+    logic [31:0] expected;
+
+    // read and write with rst_apb_n low
+    wait_settings_taken();
+    @(posedge clk_apb);
+    #5.0;
+    rst_apb_n = 1'b0;
+    fork
+      begin
+        #(5 * APB_PERIOD_NS);
+        rst_apb_n = 1'b1;
+      end
+      begin
+        @(posedge clk_apb);
+        #1.0;
+        apb_read(ADDR_ID, rdata, slverr);
+        if (slverr !== 1'b1 || rdata !== '0) begin
+          fail($sformatf("read of ID with rst_apb_n low: 0x%08h pslverr %b, expected 0 with pslverr 1", rdata, slverr));
+        end
+        apb_transfer(1'b1, ADDR_CTRL, 32'h0, rdata, slverr);
+        if (slverr !== 1'b1) begin
+          fail($sformatf("write of CTRL with rst_apb_n low: pslverr %b, expected 1", slverr));
+        end
+      end
+    join
+    note_apb_reset();
+    wait_settings_taken();
+    apb_expect(ADDR_CTRL, CTRL_RESET);
+
+    // rst_apb_n falls in the access phase
+    for (int write = 0; write < 2; write++) begin
+      fork
+        apb_transfer(write == 1, write == 1 ? ADDR_CTRL : ADDR_ID, 32'h0, rdata, slverr);
+        begin
+          @(negedge clk_apb);
+          @(posedge clk_apb);
+          #13.0;
+          rst_apb_n = 1'b0;
+        end
+      join
+      if (slverr !== 1'b1 || (write == 0 && rdata !== '0)) begin
+        fail($sformatf("%s with rst_apb_n falling in its access phase: 0x%08h pslverr %b, expected pslverr 1",
+                       write == 1 ? "write of CTRL" : "read of ID", rdata, slverr));
+      end
+      repeat (4) @(posedge clk_apb);
+      #5.0;
+      rst_apb_n = 1'b1;
+      note_apb_reset();
+      wait_settings_taken();
+      apb_expect(ADDR_CTRL, CTRL_RESET);
+    end
+
+    // edges 1 to 3 after the release
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      write_settings(32'h0ABC, current_ghost, current_sat);
+      apb_reset_pulse(4);
+      access_at_edge(edge_number, 1'b0, ADDR_RATIO, '0, rdata, slverr);
+      if (slverr !== 1'b0 || rdata !== RATIO_RESET) begin
+        fail($sformatf("read of RATIO at edge %0d after the release: 0x%08h pslverr %b, expected 0x%08h with pslverr 0",
+                       edge_number, rdata, slverr, RATIO_RESET));
+      end
+      wait_settings_taken();
+
+      apb_reset_pulse(4);
+      access_at_edge(edge_number, 1'b1, ADDR_RATIO, 32'h0345, rdata, slverr);
+      if (slverr !== (edge_number < 3)) begin
+        fail($sformatf("write of RATIO at edge %0d after the release: pslverr %b, expected %b",
+                       edge_number, slverr, edge_number < 3));
+      end
+      expected = edge_number < 3 ? RATIO_RESET : 32'h0345;
+      current_ratio = expected;
+      wait_settings_taken();
+      apb_read(ADDR_RATIO, rdata, slverr);
+      if (slverr !== 1'b0 || rdata !== expected) begin
+        fail($sformatf("RATIO reads 0x%08h pslverr %b after a write at edge %0d after the release, expected 0x%08h",
+                       rdata, slverr, edge_number, expected));
+      end
+    end
+    write_settings(RATIO_RESET, current_ghost, current_sat);
+  endtask
+
+  // TILES and LAST after a register reset, read at each of the first
+  // edges after the release. Three windows from plan entry first_entry on
+  // fill them.
+  task automatic tiles_across_reset(input int first_entry);
+    logic [31:0] rdata;
+    logic        slverr;
+    logic [11:0] address;
+    logic [31:0] expected;
+
+    for (int entry = first_entry; entry < first_entry + 3; entry++) begin
+      queue_segment(plan_segment(entry));
+    end
+    drain();
+    check_tile_registers();
+
+    for (int edge_number = 1; edge_number <= RELEASE_EDGES; edge_number++) begin
+      for (int last = 0; last < 2; last++) begin
+        address  = last ? ADDR_LAST : ADDR_TILES;
+        expected = last ? last_status : 32'(status_pos - reset_base);
+        apb_reset_pulse(4);
+        access_at_edge(edge_number, 1'b0, address, '0, rdata, slverr);
+        if (slverr !== 1'b0 || rdata !== expected) begin
+          fail($sformatf("read of %s at edge %0d after the release: 0x%08h pslverr %b, expected 0x%08h with pslverr 0",
+                         last ? "LAST" : "TILES", edge_number, rdata, slverr, expected));
+        end
+        wait_settings_taken();
+      end
+    end
+  endtask
+
+  // The request rises at the clk_apb edge after a write's access phase,
+  // and rst_apb_n falls 5 ns later. Each write starts where a clk_core
+  // edge is due 1.5 to 3.5 ns after that edge, so that the core samples
+  // the request before the reset. Both clocks come from the testbench, so
+  // their phases place the edge. A reload of the hold register in the
+  // reset shows at no port, so the RTL assertion settings_hold_stable
+  // judges this part.
+  task automatic hold_across_reset();
+    int  hits;
+    real request_at;
+    real sampled_at;
+    real core_at;
+    real core_period;
+    real due;
+
+    hits = 0;
+    for (int attempt = 0; attempt < HOLD_TRIES && hits < HOLD_HITS; attempt++) begin
+      wait_settings_taken();
+      @(posedge clk_core);
+      core_at = $realtime;
+      @(posedge clk_core);
+      core_period = $realtime - core_at;
+      core_at = $realtime;
+      forever begin
+        @(posedge clk_apb);
+        due = $realtime + 3.0 * APB_PERIOD_NS - core_at;
+        due = core_period * $ceil(due / core_period) - due;
+        if (due >= 1.5 && due <= 3.5) begin
+          break;
+        end
+      end
+
+      apb_write(ADDR_RATIO, 32'h0800);
+      @(posedge clk_apb);
+      request_at = $realtime;
+      fork
+        begin
+          #5.0;
+          rst_apb_n = 1'b0;
+        end
+        begin
+          @(posedge clk_core);
+          sampled_at = $realtime;
+        end
+      join
+      if (sampled_at - request_at > 0.5 && sampled_at - request_at < 4.5) begin
+        hits++;
+      end
+      $display("INFO RATIO request at %0.3f ns, clk_core edge %0.3f ns later, rst_apb_n low 5 ns after the request",
+               request_at, sampled_at - request_at);
+
+      repeat (4) @(posedge clk_apb);
+      #5.0;
+      rst_apb_n = 1'b1;
+      note_apb_reset();
+      wait_settings_taken();
+      apb_expect(ADDR_RATIO, RATIO_RESET);
+    end
+    if (hits < HOLD_HITS) begin
+      fail($sformatf("only %0d resets fell after a clk_core edge had sampled the settings request", hits));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Pauses and reset edges
+  // ------------------------------------------------------------------
+
+  // Plan entries: 0 random pixels, 1 alternate image 3.5 pixels lower,
+  // 2 to 4 plain windows, all at the reset settings.
+  task automatic run_pauses_and_reset_edges();
+    int random_window;
+    int shifted_window;
+    int plain_window;
+    int gaps [3];
+
+    random_window  = plan_segment(0);
+    shifted_window = plan_segment(1);
+    plain_window   = plan_segment(2);
+    window_checks_on = 1'b1;
+
+    // long pause in row 37
+    if (part_on("long_pause")) begin
+      send_paused(random_window, PAUSE_BEAT, 4000);
+      drain();
+      send_paused(random_window, PAUSE_BEAT, 3500);
+      drain();
+      send_paused(shifted_window, PAUSE_BEAT, 4000);
+      drain();
+    end
+
+    // short pauses before the last beat
+    if (part_on("last_gap")) begin
+      gaps = '{1, 3, 5};
+      foreach (gaps[index]) begin
+        send_paused(plain_window, LAST_BEAT, gaps[index]);
+      end
+      drain();
+    end
+
+    // first beat as the core takes CTRL.enable = 0
+    if (part_on("enable_take")) begin
+      for (int offset = 0; offset < ENABLE_OFFSETS; offset++) begin
+        enable_off_at_first_beat(plain_window, offset);
+      end
+      apb_write(ADDR_CTRL, 32'h1);
+      wait_settings_taken();
+      drain();
+    end
+
+    // first beat as rst_apb_n falls
+    if (part_on("reset_take")) begin
+      apb_reset_at_first_beat(plain_window, 1, 0);
+      apb_reset_at_first_beat(plain_window, 0, 0);
+      apb_reset_at_first_beat(plain_window, 0, 1);
+      drain();
+    end
+
+    // settings hold across a register reset
+    if (part_on("hold")) begin
+      hold_across_reset();
+    end
+
+    // accesses around a register reset
+    if (part_on("refused")) begin
+      refused_around_reset();
+    end
+
+    // TILES and LAST across a register reset
+    if (part_on("tiles")) begin
+      tiles_across_reset(2);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Test sequence
   // ------------------------------------------------------------------
 
@@ -1262,10 +1725,17 @@ module orthite_hdr_tb;
         run_plan();
       end
 
+      "pauses_and_reset_edges": begin
+        run_pauses_and_reset_edges();
+      end
+
       default: begin
         fail($sformatf("unknown test %s", test));
       end
     endcase
+    if (part != "" && !part_found) begin
+      fail($sformatf("test %s has no part %s", test, part));
+    end
 
     // nothing left over
     drain();

@@ -1,13 +1,12 @@
 --- a/design.json
 +++ b/design.json
-@@ -66,7 +66,9 @@
-       "+test=framing",
+@@ -67,7 +67,8 @@
        "+test=settings",
        "+test=extremes",
--      "+test=apb"
-+      "+test=apb",
-+      "+test=clipped_reset_knee",
-+      "+test=clipped_knee_limits"
+       "+test=apb",
+-      "+test=pauses_and_reset_edges"
++      "+test=pauses_and_reset_edges",
++      "+test=clipped_knees"
      ]
    },
    "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 diff -ru a/tb/orthite_hdr_tb.sv b/tb/orthite_hdr_tb.sv
 --- a/tb/orthite_hdr_tb.sv
 +++ b/tb/orthite_hdr_tb.sv
-@@ -41,7 +41,7 @@
+@@ -42,7 +42,7 @@
    localparam logic [11:0] ADDR_TILES  = 12'h01C;
    localparam logic [11:0] ADDR_LAST   = 12'h020;
  
@@ -10,7 +10,7 @@ diff -ru a/tb/orthite_hdr_tb.sv b/tb/orthite_hdr_tb.sv
    localparam logic [31:0] CTRL_RESET  = 32'h0000_0001;
    localparam logic [31:0] RATIO_RESET = 32'h0000_0100;
    localparam logic [31:0] GHOST_RESET = 32'h0002_0040;
-@@ -259,6 +259,24 @@
+@@ -262,6 +262,24 @@
      return int'(segment_mem[segment * SEGMENT_WORDS + 6]);
    endfunction
  
@@ -35,7 +35,7 @@ diff -ru a/tb/orthite_hdr_tb.sv b/tb/orthite_hdr_tb.sv
    function automatic int plan_kind(input int entry);
      return int'(plan_mem[entry][31:28]);
    endfunction
-@@ -1187,24 +1205,71 @@
+@@ -1650,24 +1668,79 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -60,27 +60,35 @@ diff -ru a/tb/orthite_hdr_tb.sv b/tb/orthite_hdr_tb.sv
 +
 +  // Every segment of the plan must hold clipped long pixels, so that the
 +  // run cannot pass on data that no longer test the saturation weight.
++  // Part reset_knee merges the segments at the reset knee, and part
++  // knee_limits the others.
 +  task automatic run_clipped();
++    int segment;
 +    int segments;
 +    int clipped;
 +    apb_expect(ADDR_ID, ID_VALUE);
 +    segments = 0;
 +    for (int entry = 0; entry < PLAN_DEPTH && plan_mem[entry] !== PLAN_END; entry++) begin
-+      if (plan_kind(entry) == PLAN_SEGMENT) begin
++      segment = plan_segment(entry);
++      if (plan_kind(entry) == PLAN_SEGMENT
++          && part_on(segment_sat(segment) == SAT_RESET ? "reset_knee" : "knee_limits")) begin
 +        segments++;
-+        clipped = clipped_pixels(plan_segment(entry));
-+        $display("INFO segment %0d, knee %0d: %0d clipped long pixels", plan_segment(entry),
-+                 segment_sat(plan_segment(entry)), clipped);
++        clipped = clipped_pixels(segment);
++        $display("INFO segment %0d, knee %0d: %0d clipped long pixels", segment, segment_sat(segment), clipped);
 +        if (clipped < CLIPPED_MIN) begin
-+          fail($sformatf("segment %0d holds %0d clipped long pixels, fewer than %0d",
-+                         plan_segment(entry), clipped, CLIPPED_MIN));
++          fail($sformatf("segment %0d holds %0d clipped long pixels, fewer than %0d", segment, clipped, CLIPPED_MIN));
 +        end
++        if (settings_differ(segment)) begin
++          write_settings(segment_ratio(segment), segment_ghost(segment), segment_sat(segment));
++        end
++        queue_segment(segment);
++        drain();
++        check_tile_registers();
 +      end
 +    end
 +    if (segments == 0) begin
 +      fail($sformatf("plan of %s names no segment", test));
 +    end
-+    run_plan();
 +  endtask
 +
 +  // ------------------------------------------------------------------
@@ -114,11 +122,11 @@ diff -ru a/tb/orthite_hdr_tb.sv b/tb/orthite_hdr_tb.sv
  
      // Both resets are asserted just after time zero, from whatever state
      // the design starts in. The reset_min run holds them for the minimum
-@@ -1262,6 +1327,10 @@
-         run_plan();
+@@ -1729,6 +1802,10 @@
+         run_pauses_and_reset_edges();
        end
  
-+      "clipped_reset_knee", "clipped_knee_limits": begin
++      "clipped_knees": begin
 +        run_clipped();
 +      end
 +

@@ -81,6 +81,12 @@ def constant(ref_value, alt_value):
     return np.full((40, 40), ref_value, dtype=np.int64), np.full((40, 40), alt_value, dtype=np.int64)
 
 
+# Both exposures drawn uniformly over the whole pixel range
+def random_pixels(seed):
+    rng = np.random.default_rng(seed)
+    return rng.integers(0, 4096, (40, 40)), rng.integers(0, 4096, (40, 40))
+
+
 # ------------------------------------------------------------------
 # Bench data
 # ------------------------------------------------------------------
@@ -385,6 +391,27 @@ def build():
         (SEGMENT, 0, ghosted),
         (SEGMENT, 0, data.segment(streams[1], model.Settings(ratio=0x345))),
     ])
+
+    # ----------------------------------------------------------------
+    # Pauses inside windows and register reset edges
+    # ----------------------------------------------------------------
+
+    # Entries: a window of random pixels, a textured window whose alternate
+    # image lies 3.5 pixels lower, and three plain windows, all at the
+    # reset settings. The plain windows also fill TILES and LAST.
+    random_window = data.stream("random_pixels", window_stream(*random_pixels(702)))
+    shifted = data.stream("shifted_down", window_stream(*textured(701, (0.75, 3.5), 0x100)))
+    data.plan("pauses_and_reset_edges", [
+        (SEGMENT, 0, data.segment(random_window)),
+        (SEGMENT, 0, data.segment(shifted)),
+    ] + [(SEGMENT, 0, data.segment(streams[number])) for number in (0, 2, 5)])
+
+    # The pause falls in row 37, so the shifted window's warp must read
+    # rows 37 to 39, which arrive after it.
+    status = model.decode_status(data.tiles[data.segments[data.segment(shifted)][3]][0])
+    last_row = 35 + (status.sy >> 4) + int(status.sy & 15 != 0)
+    if status.ghosted or status.no_peak or last_row != 39:
+        raise ValueError(f"the shifted window's warp reads down to row {last_row}, not 39")
 
     return data
 
