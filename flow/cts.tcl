@@ -60,6 +60,51 @@ foreach bterm [$block getBTerms] {
 # Every port that switches meets a buffer first.
 buffer_ports -inputs -outputs
 
+# Stepping B's metal fix adds its decode to the nets behind some input
+# ports. Their buffers are made stronger and held, so that those nets keep
+# the drive for the patch's load; with the smallest buffer, the patch took
+# them to 0.62 ns of slew (run R27).
+foreach pattern $patch_port_buffers {
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} continue
+            $inst swapMaster [[ord::get_db] findMaster $patch_port_buffer_cell]
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
+# The patch also takes over the next-state nets of the registers that it
+# changes, which then reach a spare gate up to 100 um away. Their drivers
+# get the drive of 4 where the kit has it, or 2, and are held; an
+# a21oi_1 read 0.51 ns of slew there (run R27).
+foreach inst [$block getInsts] {
+    set register [string map {\\ {}} [$inst getName]]
+    if {![regexp {^(.*)\$_DFF_P_$} $register -> register]} continue
+    set tapped 0
+    foreach pattern $patch_registers {
+        if {[string match $pattern $register]} {
+            set tapped 1
+        }
+    }
+    if {!$tapped} continue
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set gate [$driver getInst]
+    if {[[$gate getMaster] isSequential]} continue
+    foreach drive {4 2} {
+        regsub {_\d+$} [[$gate getMaster] getName] _$drive stronger
+        set master [[ord::get_db] findMaster $stronger]
+        if {$master ne "NULL"} {
+            $gate swapMaster $master
+            break
+        }
+    }
+    $gate setDoNotTouch 1
+}
+
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 

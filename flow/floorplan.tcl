@@ -223,6 +223,25 @@ foreach row $macro_rows {
         create_blockage -region $box -soft
     }
 
+    # The address pins of both ports come out at the macro's lower corners.
+    # Soft blockages below them keep the placer's logic away, so that the
+    # address buses and the wires past the corner find tracks. Hard or
+    # partial blockages would cover the tap cells there.
+    if {[llength $corner_keepout] && $row_number in $corner_keepout_rows} {
+        lassign $corner_keepout keep_width keep_height
+        set keep_lx [expr {round($keep_width * $dbu)}]
+        set keep_ly [expr {round($keep_height * $dbu)}]
+        set keep_top [expr {$bottom - $halo}]
+        set keep_bottom [expr {max($core_ly, $keep_top - $keep_ly)}]
+        foreach x $row_x($row_number) {
+            foreach box_x [list [expr {$x - $halo}] [expr {$x + $macro_width + $halo - $keep_lx}]] {
+                set box [list [expr {max($core_lx, $box_x) * $um}] [expr {$keep_bottom * $um}] \
+                              [expr {min($core_ux, $box_x + $keep_lx) * $um}] [expr {$keep_top * $um}]]
+                create_blockage -region $box -soft
+            }
+        }
+    }
+
     set row_bottom($row_number) $bottom
     set row_top $top
 }

@@ -85,11 +85,13 @@ tee -file $results/overflow.txt \
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # The incremental route keeps the first routes where it can. Where it
-# leaves overflow, the nets are routed again from scratch once.
+# leaves overflow, the nets are routed again from scratch once, with more
+# rounds of rip-up and reroute than the default 50.
 regexp -line {^Total\s.*/\s*(\d+)\s*$} [exec cat $results/overflow.txt] -> overflow
 if {$overflow > 0} {
     tee -file $results/overflow.txt \
-        [list global_route -congestion_report_file $results/congestion.rpt -allow_congestion -verbose]
+        [list global_route -congestion_report_file $results/congestion.rpt -allow_congestion \
+             -congestion_iterations $grt_reroute_iterations -verbose]
     regexp -line {^Total\s.*/\s*(\d+)\s*$} [exec cat $results/overflow.txt] -> overflow
 }
 

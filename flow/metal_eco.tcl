@@ -199,6 +199,18 @@ foreach gate $gates {
     dict set gate_connections $name $connections
 }
 
+# A patch net driven by a nor2_2, whose pull-up is the weakest of the
+# spares, counts twice, so that the gates on it lie closer together.
+set net_weight {}
+foreach gate $gates {
+    lassign $gate name kind connections
+    dict for {pin net} $connections {
+        if {$pin in {X Y} && $kind eq "nor2_2"} {
+            dict set net_weight $net 2
+        }
+    }
+}
+
 proc nearest {places x y} {
     set best {}
     foreach place $places {
@@ -217,7 +229,7 @@ proc nearest {places x y} {
 # Weighted wire of a gate on a spare, counting its patch neighbours where
 # they have a spare already
 proc gate_cost {name spare} {
-    global fixed_points net_gates gate_connections chosen
+    global fixed_points net_gates gate_connections chosen net_weight
     lassign [centre $spare] x y
     set cost 0
     foreach end [dict get $fixed_points $name] {
@@ -229,7 +241,8 @@ proc gate_cost {name spare} {
         foreach other [dict get $net_gates $net] {
             if {$other eq $name || ![dict exists $chosen $other]} continue
             lassign [centre [lindex [dict get $chosen $other] 0]] ox oy
-            set cost [expr {$cost + abs($ox - $x) + abs($oy - $y)}]
+            set weight [expr {[dict exists $net_weight $net] ? [dict get $net_weight $net] : 1}]
+            set cost [expr {$cost + $weight * (abs($ox - $x) + abs($oy - $y))}]
         }
     }
     return $cost
@@ -322,7 +335,7 @@ dict for {name choice} $chosen {
 # an even number of spare inverters strung along its path, and its far
 # loads move to the last of them.
 set repeater_span [expr {round(150.0 * $dbu)}]
-set nor_span      [expr {round(100.0 * $dbu)}]
+set nor_span      [expr {round(80.0 * $dbu)}]
 set repeaters 0
 dict for {net names} $net_gates {
     set driver {}
@@ -358,7 +371,10 @@ dict for {net names} $net_gates {
 
     # Inverters are added while the far load lies beyond a stage's reach,
     # and one more where that leaves an odd number, each the spare within
-    # reach of the one before that lies nearest the far load.
+    # reach of the one before that lies nearest the far load. The inverter
+    # that only evens the count is the one within reach of both ends that
+    # adds the least wire. Where no free spare fits, the one that adds the
+    # least detour is taken, because the nearest may lie away from the load.
     set previous $net
     set px $x0
     set py $y0
@@ -366,27 +382,49 @@ dict for {net names} $net_gates {
     while {$index % 2 || abs($x1 - $px) + abs($y1 - $py) > ($index == 0 ? $span : $repeater_span)} {
         incr index
         if {$index > 20} {
-            error "net $net needs more than 20 repeaters"
+            error [format "net %s needs more than 20 repeaters: driver at (%.1f, %.1f) um, far load at (%.1f, %.1f) um, last repeater at (%.1f, %.1f) um" \
+                $net [expr {$x0 * $um}] [expr {$y0 * $um}] [expr {$x1 * $um}] [expr {$y1 * $um}] [expr {$px * $um}] [expr {$py * $um}]]
         }
         set stage [expr {$index == 1 ? $span : $repeater_span}]
         set best {}
-        foreach spare [dict get $free_spares inv_2] {
+        set left [expr {abs($x1 - $px) + abs($y1 - $py)}]
+        set candidates {}
+        foreach kind {inv_2 nand2_2} {
+            if {[dict exists $free_spares $kind]} {
+                foreach spare [dict get $free_spares $kind] {
+                    lappend candidates [list $spare $kind]
+                }
+            }
+        }
+        foreach candidate $candidates {
+            lassign $candidate spare kind
             lassign [centre $spare] sx sy
             set step [expr {abs($sx - $px) + abs($sy - $py)}]
             set rest [expr {abs($x1 - $sx) + abs($y1 - $sy)}]
-            set cost [expr {$step <= $stage ? $rest : 1e12 + $step}]
+            if {$left > $stage} {
+                set fits [expr {$step <= $stage && $rest < $left}]
+                set cost [expr {$fits ? $rest : 1e12 + $step + $rest}]
+            } else {
+                set fits [expr {$step <= $stage && $rest <= $repeater_span}]
+                set cost [expr {$fits ? $step + $rest : 1e12 + $step + $rest}]
+            }
+            # A spare inverter is taken before a spare nand2 with its inputs
+            # joined, which serves as one where the inverters nearby are used.
+            if {$kind eq "nand2_2"} {
+                set cost [expr {$cost + 1e6}]
+            }
             if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $spare $step]
+                set best [list $cost $spare $step $kind]
             }
         }
         if {$best eq ""} {
             error "no free spare inverter for a repeater of $net"
         }
-        set spare [lindex $best 1]
-        dict set free_spares inv_2 [lsearch -all -inline -not -exact [dict get $free_spares inv_2] $spare]
+        lassign $best cost spare step kind
+        dict set free_spares $kind [lsearch -all -inline -not -exact [dict get $free_spares $kind] $spare]
         set output ${net}_repeater$index
-        dict set chosen ${net}_repeater$index [list $spare inv_2 [list A $previous Y $output] \
-            [expr {[lindex $best 2] * $um}]]
+        set pins [expr {$kind eq "inv_2" ? [list A $previous Y $output] : [list A $previous B $previous Y $output]}]
+        dict set chosen ${net}_repeater$index [list $spare $kind $pins [expr {$step * $um}]]
         set previous $output
         lassign [centre $spare] px py
         incr repeaters

@@ -52,6 +52,15 @@ set macro_halo          10.0
 # tracks and global route kept one track of overflow there (run R27).
 set gap_mouth           20.0
 
+# Soft blockages below each macro's lower corners in the rows listed:
+# width and height in um, empty for none. They cover the address pins of
+# both ports and the band where the logic that drives them gathers. The
+# block takes them on row 2, where its global route overflowed. On every
+# row the base met 11.111 ns by itself, so the 90 MHz round found nothing
+# to repair and the revision would equal its base (run R27).
+set corner_keepout      {120 50}
+set corner_keepout_rows {2}
+
 # Pins
 set pin_order_file      flow/pin_order.csv
 set south_pin_layer     met2
@@ -177,16 +186,23 @@ set route_slew_margin   20
 # read at 0.475 ns, 9% less (run R18).
 set routed_slew_margin  15
 set port_buffer_cell    sky130_fd_sc_hd__buf_1
+
+# Input ports whose buffered nets stepping B's patch loads, and their
+# buffer
+set patch_port_buffers     {apb_paddr* apb_psel apb_pwrite}
+set patch_port_buffer_cell sky130_fd_sc_hd__buf_4
+
+# Registers whose next-state nets the patch takes over
+set patch_registers        {u_regs.read_data?0? u_regs.read_data?1? u_warp_blend.horizontal_sat*}
 set hold_margin         0.150
 
 # Setup margin of the 90 MHz ECO round over the extracted slack of the
 # base. Sign-off has read up to 0.1 ns less than the flow's extraction
-# (runs R06, R07). The 1.3 base reads +0.058 ns at 11.111 ns there, and at
-# a 0.100 ns margin the repair judged its best change, ten resized cells
-# for +0.048 ns, not worth its area, which left the revision equal to the
-# base; sign-off's frozen check cannot judge such a revision. At 0.150 ns
-# it keeps that change (run R20).
-set eco_setup_margin    0.150
+# (runs R06, R07). The base reads +0.146 ns at 11.111 ns there, and at the
+# 0.150 ns margin of release 1.3 the repair kept no change, which would
+# leave the revision equal to the base; sign-off's frozen check cannot
+# judge such a revision. At 0.250 ns the round resizes 17 cells (run R27).
+set eco_setup_margin    0.250
 
 # ------------------------------------------------------------------
 # Global route
@@ -201,6 +217,9 @@ set grt_layer_adjustments {
     met3 0.00
     met4 0.05
 }
+
+# A reroute from scratch after repair gets more rounds than the default 50.
+set grt_reroute_iterations 200
 
 # Antenna repair keeps 30% below each ratio limit.
 set antenna_diode         sky130_fd_sc_hd__diode_2

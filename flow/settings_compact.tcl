@@ -33,6 +33,18 @@ set macro_rows {
     {200 N centre {u_spectra_0 u_spectra_1}}
 }
 
+# Corner keep-outs on the spectra row alone. Beside the 60 um gaps and
+# their mouths, keep-outs of 120 x 50 um at every row pushed the logic
+# into the gap mouths, and global route overflowed by over 3,000 tracks;
+# 120 x 50 um on the spectra row left one track of overflow above row 2
+# (run R27).
+set corner_keepout      {60 30}
+set corner_keepout_rows {3}
+
+# No metal fix is planned on the compact base.
+set patch_port_buffers  {}
+set patch_registers     {}
+
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------

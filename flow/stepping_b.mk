@@ -106,8 +106,8 @@ ci-fix: fix-src
 	signoff run $(FIX_CONFIG) --only bench -j $(THREADS) --out $(FIX_BUILD)/signoff_bench 2>&1 \
 	    | tee $(FIX_BUILD)/signoff_bench.log
 
-# Directed runs on copies whose full-scale compare ignores one bit of
-# the long pixel; each copy must fail both runs on a pixel
+# Both parts of the directed run on copies whose full-scale compare
+# ignores one bit of the long pixel; each copy must fail both on a pixel
 fix-compare-faults: fix-src
 	python3 scripts/compare_faults.py --src $(FIX_SRC) --config $(FIX_CONFIG) \
 	    --out $(FIX_BUILD)/compare_faults --jobs $(THREADS) 2>&1 | tee $(FIX_BUILD)/compare_faults.txt
