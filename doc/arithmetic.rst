@@ -92,9 +92,13 @@ Pass    Direction  Frames               Samples               Input shift  Resul
 
 The forward transform of a frame is (1/32) sum x[n] exp(-j 2 pi n k / 32).
 The inverse conjugates its input and its output and keeps the same scaling.
-Each of the five butterfly stages halves its result and rounds half up,
-and the twiddle factors are round(2^(W-2) cos) and round(2^(W-2) sin) with
-products rounded half up. The engine wraps on overflow, so its input must
+The pipeline is radix-2^2 decimation in frequency: butterflies of span 16,
+8, 4, 2 and 1 on input in natural order, the lower input of every second
+group multiplied by -j in the spans 8 and 2, twiddle rotations after the
+spans 8 and 2, and output in bit-reversed order. Each of the five butterfly
+stages halves its result and rounds half up, and the twiddle factors are
+round(2^(W-2) cos) and round(2^(W-2) sin). Each complex twiddle product sums
+its two partial products and is rounded once, half up. The engine wraps on overflow, so its input must
 stay below 2^(W-2) in magnitude after the input shift. The model compares
 every pass with a floating-point transform and stops when the two differ by
 more than 16 LSB, which would show a wrap inside the engine.

@@ -17,7 +17,8 @@ change of release 1.2 against the old RTL added R5-5 to R5-7. A reading of
 release 1.2 and of the flow after it added R6-1 to R6-3, and a reviewer
 who had only the requirements, the specification and stepping B's
 patches added R6-4 to R6-11. A reading of the plan of the compact
-derivative added DR-17 to DR-19, and a reading of the repository R7-1. Each finding is listed in the following table with its severity, the
+derivative added DR-17 to DR-19, and a reading of the repository R7-1.
+Faults found in the RTL of release 1.4 are R8-1 to R8-5. Each finding is listed in the following table with its severity, the
 fix and the test or run that covers it. The status column says whether that
 test or run has been carried out on the design as it stands.
 
@@ -320,9 +321,9 @@ test or run has been carried out on the design as it stands.
        design. The read data are defined only in a read transfer, so the
        write strobe's term is not observable on the bus; ``equiv`` proves
        it in the netlist against the patched RTL.
-     - ``make fix-compare-faults`` (run R22): all twelve one-bit faults of
-       the compare fail both directed runs, ten of which passed on release
-       1.3's data.
+     - ``make fix-compare-faults`` (runs R22, R26): all twelve one-bit
+       faults of the compare fail both parts of the directed run, ten of
+       which passed on release 1.3's data.
      - Fixed after release 1.3
    * - R6-10
      - The 6,222 spares serve no function in stepping A, and the spare
@@ -383,4 +384,62 @@ test or run has been carried out on the design as it stands.
      - The README and the release notes give each release's commit beside
        its tag.
      - README, section 1; release notes.
+     - Fixed
+   * - R8-1
+     - A DMA pause over a window's last rows let the warp start before the
+       window ended. It read rows not yet written and shared port 0 of the
+       pixel memory with the window's writes, and 5 to 58 of a tile's
+       1,024 pixels were wrong.
+     - Serious
+     - The warp of a tile starts only once the window's last beat is
+       written (``buf_full`` of its buffer). A tile's first pixel follows
+       its window's last beat (interface specification, section 4).
+     - Bench run ``pauses_and_reset_edges``, part ``long_pause``: random and shifted
+       windows with pauses of 3,500 and 4,000 cycles before beat 1,500,
+       fails on release 1.4 (run R26).
+     - Fixed
+   * - R8-2
+     - ``pix_ready`` fell inside a window: before a late last beat, and
+       after a first beat accepted in the cycle in which admission closed
+       (``CTRL.enable`` taken as 0, or the register reset).
+     - Minor
+     - The next ``pix_ready`` counts the beat of the current cycle: the
+       last slot closes the port only when a beat takes it, and an
+       accepted first beat keeps it open.
+     - Bench run ``pauses_and_reset_edges``, parts ``last_gap``, ``enable_take`` and
+       ``reset_take``, fail on release 1.4 (run R26).
+     - Fixed
+   * - R8-3
+     - APB accesses during the register reset were answered normally, and
+       a write there was dropped without an error.
+     - Minor
+     - An access whose setup phase ends while ``rst_apb_n`` is low is
+       refused in its access phase, and a write until the synchronized
+       reset ends (interface specification, section 7). A read in the
+       first two cycles after the release returns the reset values, as
+       the existing reset runs require.
+     - Bench run ``pauses_and_reset_edges``, part ``refused``, fails on release 1.4
+       (run R26). Sign-off ``crossings`` lists the one-stage flop that
+       qualifies the response, not verified by the check.
+     - Fixed
+   * - R8-4
+     - ``TILES`` and ``LAST`` read 0 after a register reset until the
+       core's snapshot came back, against the specification's rule that
+       they survive it.
+     - Minor
+     - Both registers have no register reset. They are cleared while the
+       core is in reset and keep their values across a register reset.
+     - Bench run ``pauses_and_reset_edges``, part ``tiles``, fails on release 1.4
+       (run R26).
+     - Fixed
+   * - R8-5
+     - The settings hold register reloaded the reset values at every
+       ``clk_apb`` edge of the register reset, while the core could still
+       be taking it, so a window could take a mix of settings.
+     - Serious
+     - The hold register loads only outside the register reset, so it
+       stays stable from request to acknowledge.
+     - RTL assertion ``settings_hold_stable``, which fires on release
+       1.4's register file in runs ``reset_sweep`` and ``pauses_and_reset_edges``
+       (part ``hold``) (run R26).
      - Fixed

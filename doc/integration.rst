@@ -59,7 +59,10 @@ The resets may be asserted and released in any order and independently of
 each other. After either reset the block sends its settings to the core by
 itself, so software need not write them again. Software that wants new
 settings for a tile writes them and waits for ``STATUS.pending`` to read 0
-before the DMA starts that tile's window.
+before the DMA starts that tile's window. The registers leave the register
+reset only after the second ``clk_apb`` edge that follows the release of
+``rst_apb_n``, and a write made earlier is refused with ``apb_pslverr``
+(interface specification, section 7).
 
 3. Data ports
 =============

@@ -119,7 +119,8 @@ next window that starts. Both flags also set sticky bits in ``STICKY``.
 
 Each tile gives 1,024 pixels in raster order of its central 32 x 32, with
 ``hdr_first`` on the first and ``hdr_last`` on the last. Tiles leave in the
-order of their windows. ``hdr_data`` is linear, on the long exposure's scale,
+order of their windows. A tile's first pixel follows its window's last beat.
+``hdr_data`` is linear, on the long exposure's scale,
 with a range of 16 bits. The arithmetic is given in the data path arithmetic
 chapter.
 
@@ -139,7 +140,7 @@ Bits     Field       Meaning
 21       short       The window was short and was completed with zero beats
 22       surplus     Beats were dropped before this window started
 23       no_peak     The correlation surface had no positive peak, shift is 0
-31:24    sequence    Tile number since the core reset, modulo 256
+31:24    sequence    Tile number since the core reset, from 0, modulo 256
 =======  ==========  ===========================================================
 
 The shift is that of the alternate image against the reference: a feature
@@ -163,25 +164,32 @@ Offset   Name      Access  Reset        Fields
 0x00C    GHOST     RW      0x00020040   [11:0] threshold, [19:16] slope shift
 0x010    SAT       RW      0x00000F00   [11:0] saturation knee
 0x014    STATUS    RO      ..           [0] core in reset, [1] settings transfer pending,
-                                        [2] core busy
+                                        [2] core busy: a window is being received, or a
+                                        tile is in the engine or the warp; pixels and
+                                        status beats waiting at the outputs do not count
 0x018    STICKY    W1C     0x00000000   [0] short, [1] surplus, [2] ghosted, [3] no_peak
 0x01C    TILES     RO      0x00000000   [15:0] status beats sent since the core reset
 0x020    LAST      RO      0x00000000   Last status beat sent
 =======  ========  ======  ===========  ===================================================
 
-Unused bits read 0. A write to ``RATIO`` is clamped to the range 0x100 to
-0x1000 (1.0 to 16.0). An access to any other offset reads 0, writes nothing
-and returns ``apb_pslverr`` = 1.
+Unused bits read 0. A write to ``RATIO`` takes bits 12:0 and clamps them to
+the range 0x100 to 0x1000 (1.0 to 16.0). A write to a read-only register
+changes nothing and returns ``apb_pslverr`` = 0, except as sections 6.2 and 7
+give. An access to any other offset reads 0, writes nothing and returns
+``apb_pslverr`` = 1. ``STATUS.busy`` crosses through a synchronizer that the
+register reset clears, so a read whose setup phase ends at one of the first
+four ``clk_apb`` edges after the release of ``rst_apb_n`` returns it as 0.
 
 6.2 Core registers
 ------------------
 
-``STICKY``, ``TILES`` and ``LAST`` reflect the core. While the core is in
-reset, and for two ``clk_apb`` cycles after its synchronized reset ends, an
-access to them returns ``apb_pslverr`` = 1 and reads 0, and a write has no
-effect. ``STICKY`` is cleared by either reset. ``TILES`` and ``LAST`` are
-cleared by the core reset and survive a register reset, because the core
-sends them again. Otherwise they are copies held on the register side
+``STICKY``, ``TILES`` and ``LAST`` reflect the core. An access to them whose
+setup phase ends while the core is in reset, or at one of the first two
+``clk_apb`` edges after the core's synchronized reset ends, returns
+``apb_pslverr`` = 1 and reads 0, and a write has no effect. ``STICKY`` is
+cleared by either reset. ``TILES`` and ``LAST`` are cleared by the core reset
+alone and keep their values across a register reset, so a read after the
+release of ``rst_apb_n`` returns the values that the core last sent. Otherwise they are copies held on the register side
 and updated through the clock-domain crossing after each status beat. A
 read while a tile completes returns either the old or the new value, never a
 mix. A write of 1 to a ``STICKY`` bit in the same cycle as a new event for
@@ -194,7 +202,9 @@ that bit leaves the bit set.
 every write to one of them, after ``rst_apb_n`` is released and after the
 core leaves reset, all four are sent to the core in one request and
 acknowledge transfer. ``STATUS.pending`` is 1 from the write until the core
-has acknowledged. The core admits no window until it has taken the settings
+has acknowledged. After the core leaves reset, pending rises one ``clk_apb``
+cycle after ``STATUS[0]`` falls and stays 1 until the resend is
+acknowledged. The core admits no window until it has taken the settings
 since its own reset and since the last register reset. Writes during a
 transfer are sent in a further transfer.
 
@@ -216,17 +226,36 @@ Reset            Own domain                                              Other d
 ===============  ======================================================  =====================================================
 rst_core_n       Tiles in flight are lost. ``pix_ready``, ``hdr_valid``  Registers keep their values and resend the settings
                  and ``sts_valid`` are 0. Settings return to their       when the core leaves reset. Core registers answer
-                 reset values and are not used until resent.             with ``apb_pslverr``.
+                 reset values and are not used until resent.             with ``apb_pslverr``. A transfer requested before
+                                                                         the core leaves reset completes first, and a window
+                                                                         may start with its values; settings written since
+                                                                         are in force once ``STATUS.pending`` reads 0.
 rst_apb_n        Registers return to their reset values.                 The core finishes the tiles it has, admits no new
-                 ``apb_pready`` stays 1.                                 window until the reset values have been sent, and
-                                                                         then uses them.
+                 ``apb_pready`` stays 1, and accesses are answered as    window until the reset values have been sent, and
+                 the next table gives.                                   then uses them.
 ===============  ======================================================  =====================================================
+
+The APB port answers accesses around the register reset as given in the
+following table. Edges are rising edges of ``clk_apb``, counted from the
+release of ``rst_apb_n``. An access during whose access phase ``rst_apb_n``
+falls is refused as well. The registers leave reset after the second edge,
+so a write before it would be lost and is refused, while a read returns the
+reset values.
+
+======================================  ===============================  ===============================
+Setup phase ends                        Read                             Write
+======================================  ===============================  ===============================
+while ``rst_apb_n`` is low              ``apb_pslverr`` = 1, reads 0     ``apb_pslverr`` = 1, no effect
+at the first or second edge             reset values                     ``apb_pslverr`` = 1, no effect
+at the third edge or later              normal                           normal
+======================================  ===============================  ===============================
 
 Each reset must be held low for at least 4 cycles of ``clk_core`` and 4
 cycles of ``clk_apb`` (80 ns with both clocks at their functional
 frequency). That is enough for the other domain's synchronizer to see the
-reset and abandon a transfer in progress. A transfer can be presented in
-the first cycle after a reset's release is seen by its domain, and is
+reset and abandon a transfer in progress. A domain sees a reset's release
+at the second edge of its clock, where its synchronizer ends the reset. A
+transfer can be presented in the first cycle after that edge, and is
 accepted once the conditions of section 3.1 hold.
 
 8. Test

@@ -163,6 +163,10 @@ Transpose banks        P0 and P2 engine output      P1 and P3 engine input
 Spectra banks          P1 and P3 engine output      P2 cross-power, then fit
 =====================  ===========================  ===========================
 
+The warp of a tile starts only once its window's last beat has been
+written, whenever the peak is ready, because it reads port 0 of the pixel
+buffer that the window input writes.
+
 4. Clocks, resets and modes
 ===========================
 
@@ -297,7 +301,11 @@ buffers and the clock tree, at 46%. The core has an aspect of 1.6:1 with
 the long edge south, and the die keeps 1.6:1, so its west and east margins
 are 1.6 times its south and north margins. Vertical gaps between macros are
 at least 60 um. Channels that carry buses into a gap get soft placement
-blockages at the gap's mouth. Signals route on met1 to met4. The grid uses
+blockages at the gap's mouth, reaching 20 um into the bands. Row 2 also
+gets soft blockages of 120 x 50 um below each macro's lower corners, where
+the address pins of both ports leave the macro, because the band below
+``u_transpose_1``'s west corner otherwise filled to 117% of the routable
+tracks (run R27). Signals route on met1 to met4. The grid uses
 met1 rails, met4 vertical straps in the channels and met5 horizontal straps
 over the whole core, joined to each SRAM's met4 ring, and is fed through
 its met5 straps at the west and east edges. Static drop is at most 3% per
@@ -633,7 +641,11 @@ the remaining height equally, and the corners beside row 3 take what
 channel 2 cannot hold. The outer gaps leave 40 um between halos, so their
 soft blockages reach 20 um into the bands to keep the buses' fan-out out
 of the gap mouths. Macros west of the central gap are rounded to the west
-and those east of it to the east, so that no gap falls under 60 um.
+and those east of it to the east, so that no gap falls under 60 um. The
+spectra banks get soft blockages of 60 x 30 um below their lower corners,
+because cross-power logic packed against ``u_spectra_1``'s east corner left
+one track of overflow there; the block's 120 x 50 um, or any keep-out on
+rows 1 and 2 beside their 60 um gaps, made global routing worse (run R27).
 
 On the routed derivative, the fullest opening is row 2's west gap, whose
 41 crossings (28 of them the FFT's output buses) and side pins take 53% of

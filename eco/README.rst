@@ -44,9 +44,10 @@ on those cells lose their wires and are routed again. Fill, supply
 connection, the router's DRC check and extraction of the three corners
 follow.
 
-``ECO_ROUNDS`` lists the rounds that make the revision (default ``1``);
-the last of them is copied to ``$(BUILD)/eco/``, where the GDS, the views,
-the equivalence check and the sign-off read it.
+``ECO_ROUNDS`` lists the rounds that make the revision (``1 2`` for the
+block, ``1`` for the compact derivative); the last of them is copied to
+``$(BUILD)/eco/``, where the GDS, the views, the equivalence check and the
+sign-off read it.
 
 The repair keeps the margins in the following table over the extracted
 slack.
@@ -54,9 +55,10 @@ slack.
 ==============  ========  ===================================================
 Margin          Value     Reason
 ==============  ========  ===================================================
-Setup           0.150 ns  sign-off has read up to 0.1 ns less than the flow's
-                          extraction (R06, R07); at 0.100 ns the round kept
-                          no change on the 1.3 base (R20)
+Setup           0.250 ns  sign-off has read up to 0.1 ns less than the flow's
+                          extraction (R06, R07); at 0.150 ns the round kept
+                          no change on the base of release 1.5 (R27), as at
+                          0.100 ns on the 1.3 base (R20)
 Hold            0.030 ns  as for setup, at the fast corner
 ==============  ========  ===================================================
 
@@ -66,7 +68,10 @@ record in ``runs/``.
 =======  ==================================  ==========  =====================  =================
 Round    Moves                               Touched     Setup at 11.111 ns     Kept
 =======  ==================================  ==========  =====================  =================
-1 (1.3)  sizing and buffering, registers     10 of       +0.058 to +0.108 ns    yes, the revision
+1 (1.5)  sizing and buffering, registers     17 of       +0.146 to +0.158 ns    yes, the revision
+         and clock tree held                 54,225      (flow), run R27
+                                             (0.031%)
+1 (1.3)  sizing and buffering, registers     10 of       +0.058 to +0.108 ns    release 1.3
          and clock tree held                 52,808      (flow), run R20
                                              (0.019%)
 1        sizing and buffering, registers     92 of       -0.195 to +0.100 ns    yes, release 1.2
@@ -166,7 +171,7 @@ stay those of stepping A. ``make fix-synth`` synthesizes the copy as the
 base is synthesized, and ``make fix-changed`` compares the two netlists
 by equivalence, register by register, and lists the registers whose next
 state differs: the five bits of ``u_warp_blend.horizontal_sat`` and bits
-1 and 0 of ``u_regs.apb_prdata``.
+1 and 0 of ``u_regs.read_data``.
 
 The patch is ``stepping_b/patch.v``, the function placed between the
 base's next-state nets of those registers and their D pins, and
@@ -178,10 +183,13 @@ three steps.
    the APB inputs by query, refuses a patch whose registers are not those
    of ``fix-changed``, and takes for each patch gate the free spare of its
    kind that gives the least wire, weighted five times on a base net and
-   again by the weakness of its driver. Two gates of one kind change
-   spares where that shortens both. A patch net whose far load lies more
-   than 150 um from its driver (100 um behind a ``nor2_2``) gets an even
-   number of spare inverters along its path. The spares' inputs leave the
+   again by the weakness of its driver, and twice on a patch net that a
+   ``nor2_2`` drives. Two gates of one kind change spares where that
+   shortens both. A patch net whose far load lies more than 150 um from
+   its driver (80 um behind a ``nor2_2``) gets an even number of spare
+   inverters along its path, each within reach of the one before and
+   nearer the load. Where the inverters nearby are taken, a spare
+   ``nand2_2`` with its inputs joined serves as one. The spares' inputs leave the
    tie net, the D pins leave the old next-state nets, and the touched
    nets are listed. No wire changes here.
 2. ``flow/metal_route.tcl`` reads that layout as DEF in a session of its
@@ -232,8 +240,9 @@ Target                     Result
 ``check-fix-targets``      ``nets_rerouted`` of the sign-off against the
                            touched nets, and no clock net among them
 ``fix-signoff``            the sign-off of stepping B
-``fix-compare-faults``     the directed runs on copies whose full-scale
-                           compare ignores one bit, each of which must fail
+``fix-compare-faults``     both parts of the directed run on copies whose
+                           full-scale compare ignores one bit, each of which
+                           must fail
 =========================  ==================================================
 
 The sign-off configuration is ``signoff/orthite_hdr_fix.toml``. Its design
