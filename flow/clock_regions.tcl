@@ -23,10 +23,6 @@ set region_registers    200
 set regional_root_buffer sky130_fd_sc_hd__buf_16
 set regional_buffers    {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
 
-# Early leaves: after the tree on placement estimates, and again on
-# global routes with no leaf made later than the latest
-set regional_leaf_early_limit  0.080
-set regional_route_early_limit 0.050
 
 proc region_split {items limit} {
     # items: list of {iterm x y}; returns a list of item lists

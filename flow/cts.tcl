@@ -77,9 +77,11 @@ foreach pattern $patch_port_buffers {
 }
 
 # The patch also takes over the next-state nets of the registers that it
-# changes, which then reach a spare gate up to 100 um away. Their drivers
-# get the drive of 4 where the kit has it, or 2, and are held; an
-# a21oi_1 read 0.51 ns of slew there (run R27).
+# changes, which then reach a spare gate up to 100 um away, and reads the
+# outputs of some registers. Those drivers and registers get the drive of
+# 4 where the kit has it, or 2, and the drivers are held; an a21oi_1 and
+# an sdfxtp_1 read 0.51 and 0.55 ns of slew there (run R27).
+set held_registers {}
 foreach inst [$block getInsts] {
     set register [string map {\\ {}} [$inst getName]]
     if {![regexp {^(.*)\$_DFF_P_$} $register -> register]} continue
@@ -89,7 +91,28 @@ foreach inst [$block getInsts] {
             set tapped 1
         }
     }
+    foreach pattern $patch_sources {
+        if {[string match $pattern $register]} {
+            set tapped 2
+        }
+    }
     if {!$tapped} continue
+
+    # A register whose output the patch reads takes the stronger drive
+    # itself. It is held only once the tree is built, because a held
+    # register stops the tree builder (ODB-0370).
+    if {$tapped == 2} {
+        foreach drive {4 2} {
+            regsub {_\d+$} [[$inst getMaster] getName] _$drive stronger
+            set master [[ord::get_db] findMaster $stronger]
+            if {$master ne "NULL"} {
+                $inst swapMaster $master
+                break
+            }
+        }
+        lappend held_registers $inst
+        continue
+    }
     set driver [[[$inst findITerm D] getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set gate [$driver getInst]
@@ -302,6 +325,10 @@ estimate_parasitics -placement
 
 # The scan enable and test mode are freed, so the shift paths from each
 # flop to the next scan input get hold repair with the functional ones.
+foreach inst $held_registers {
+    $inst setDoNotTouch 1
+}
+
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # Setup repair keeps the logic and pin order of synthesis, so the routed

@@ -6,7 +6,52 @@ source flow/open.tcl
 
 set results $::env(RESULTS)
 
-global_placement -timing_driven -density $place_density
+# ------------------------------------------------------------------
+# Pipeline channel
+# ------------------------------------------------------------------
+
+# The FFT pipeline's cells are held to the logic channel between two macro
+# rows, so that no stage is split across a row. Other cells may share the
+# channel.
+if {[llength $pipeline_channel]} {
+    lassign $pipeline_channel pattern channel west east clearance
+    set macro_rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            dict set macro_rows [$box yMin] [$box yMax]
+        }
+    }
+    set bottoms [lsort -integer [dict keys $macro_rows]]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set low  [expr {[dict get $macro_rows [lindex $bottoms [expr {$channel - 1}]]] + $halo}]
+    set high [expr {[lindex $bottoms $channel] - $halo - round($clearance * $dbu)}]
+    set core [$block getCoreArea]
+    set region [odb::dbRegion_create $block pipeline_channel]
+    $region setRegionType INCLUSIVE
+    set west [expr {max([$core xMin], round($west * $dbu))}]
+    set east [expr {min([$core xMax], round($east * $dbu))}]
+    odb::dbBox_create $region $west $low $east $high
+    set group [odb::dbGroup_create $region pipeline_channel]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && ![$inst isFixed]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts [format "pipeline channel %d: %d cells of %s in x %.1f to %.1f um, y %.1f to %.1f um" \
+        $channel $members $pattern [expr {$west * $um}] [expr {$east * $um}] [expr {$low * $um}] [expr {$high * $um}]]
+}
+
+global_placement -timing_driven -density $place_density {*}$global_place_options
+
+# The channel guides the global placement alone: later stages place and
+# legalize with no region.
+if {[llength $pipeline_channel]} {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 # ------------------------------------------------------------------
 # Placement guides

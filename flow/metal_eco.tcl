@@ -189,7 +189,8 @@ foreach gate $gates {
             lappend ends [list [pin_places $nets] $tap_weight]
             dict set tap_places $name $net [pin_places $nets]
         } elseif {[dict exists $outputs $net]} {
-            lappend ends [list [list [centre [[dict get $outputs $net] getInst]]] $register_weight]
+            set weight [expr {$kind eq "nor2_2" ? 2 * $register_weight : $register_weight}]
+            lappend ends [list [list [centre [[dict get $outputs $net] getInst]]] $weight]
         } elseif {$net ni {1'b0 1'b1}} {
             dict lappend net_gates $net $name
         }
@@ -200,7 +201,8 @@ foreach gate $gates {
 }
 
 # A patch net driven by a nor2_2, whose pull-up is the weakest of the
-# spares, counts twice, so that the gates on it lie closer together.
+# spares, counts twice, so that the gates on it lie closer together; so
+# does the wire from a nor2_2 to the register that it feeds.
 set net_weight {}
 foreach gate $gates {
     lassign $gate name kind connections

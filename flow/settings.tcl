@@ -98,6 +98,7 @@ set dont_use_cells      {*__probe* *__lpflow_* *__macro_sparecell *__dlx* *__dlr
 set signal_layers       met1-met4
 set clock_layers        met3-met4
 set place_density       0.55
+set global_place_options {}
 
 # A cell of the FFT pipeline that stands beyond a macro row from the
 # centre of its loads is moved there after global placement: in particular
@@ -107,6 +108,16 @@ set place_density       0.55
 # shift, ahead of the registers, and not between registers and adders
 # (specification, floorplan).
 set load_guides         {u_fft.u_stage* u_fft.u_twiddle* u_fft.input_* u_fft.out_*}
+
+# Cells held to a logic channel during global placement: pattern, channel
+# counted from the south, west and east ends in um, and the clearance in
+# um kept below the macro row above. With the netlist of release 1.5 the
+# placer split the FFT's first four stages between channels 1 and 2 on
+# every floorplan tried, and the placement stage's crossing check stopped
+# on 53 to 121 inputs. Held to the whole channel, or to its upper part,
+# the pipeline crowded the port 0 pins of row 2 and global routing
+# overflowed by 38 to 2,737 tracks (run R27).
+set pipeline_channel    {u_fft.* 1 0 2000 90}
 
 # Spare groups stand on a grid of 140 um by a third of the macro-row
 # pitch, so three lines of groups fall in each period of logic band and
@@ -162,6 +173,13 @@ set sram_clock_limit    0.080
 # A register leaf whose earliest register lies further than this before
 # the register mean gets a delay buffer ahead of it.
 set leaf_early_limit    0.080
+# The same for the regional tree's leaves, after the tree on placement
+# estimates, and again on global routes with no leaf made later than the
+# latest. On the block's tree of release 1.5, limits of 0.080 and 0.050 ns
+# left a sink spread of 0.303 ns at ss on the flow's extraction, and 0.130
+# and 0.100 ns left 0.250 ns with the mean 0.057 ns earlier (run R27).
+set regional_leaf_early_limit  0.130
+set regional_route_early_limit 0.100
 # After detailed routing, a leaf whose earliest register, or an SRAM
 # clock pin that, arrives more than this before the register mean on the
 # slow extraction gets a delay buffer (flow/clock_balance.tcl).
@@ -192,8 +210,10 @@ set port_buffer_cell    sky130_fd_sc_hd__buf_1
 set patch_port_buffers     {apb_paddr* apb_psel apb_pwrite}
 set patch_port_buffer_cell sky130_fd_sc_hd__buf_4
 
-# Registers whose next-state nets the patch takes over
+# Registers whose next-state nets the patch takes over, and registers
+# whose outputs it reads
 set patch_registers        {u_regs.read_data?0? u_regs.read_data?1? u_warp_blend.horizontal_sat*}
+set patch_sources          {u_warp_blend.diff_long*}
 set hold_margin         0.150
 
 # Setup margin of the 90 MHz ECO round over the extracted slack of the

@@ -41,9 +41,22 @@ set macro_rows {
 set corner_keepout      {60 30}
 set corner_keepout_rows {3}
 
+# The FFT pipeline is not held to a channel. Every extent tried gave a
+# tree of 4.2 to 5.5 ns, a revision that the 90 MHz round could not
+# close, or a slew over the limit at sign-off; without it the placement
+# stage's crossing check counts 59 FFT inputs driven across row 2 (run
+# R27).
+set pipeline_channel    {}
+
+# Early-leaf limits as in release 1.4: the block's 0.130 and 0.100 ns
+# left the compact's spread at 0.302 ns (run R27).
+set regional_leaf_early_limit  0.080
+set regional_route_early_limit 0.050
+
 # No metal fix is planned on the compact base.
 set patch_port_buffers  {}
 set patch_registers     {}
+set patch_sources       {}
 
 # ------------------------------------------------------------------
 # Placement
