@@ -124,10 +124,13 @@ fix-compare-faults`` caught all 12 compare faults in both parts.
 The hold part fails on release 1.4 only through the assertion, because
 the reload in the reset shows at no port in a simulation without delays;
 the netlists and the mutants carry no assertion. Release 1.4 without the
-assertion passes the part. Mutants 6 (``u_peak.no_peak`` never reset) and
-107 (the capture of the warp's status fields on the inverted start
-condition) survive, besides 26, 103, 104 and 105, which are release 1.4's
-survivors 26, 102, 103 and 104 under new numbers. Mutant 107 needs the
-peak of a tile to finish while the warp of the tile before is still
-running with a different ``no_peak``, which no run makes. Gate-level
+assertion passes the part. Mutants 6 (``u_peak.no_peak`` never reset, which no
+port can show) survives, besides 26, 103, 104 and 105, which are release
+1.4's survivors 26, 102, 103 and 104 under new numbers. Mutant 107 (the
+warp's ``no_peak`` taken on the inverted start condition) survived the
+first form of the run; the part ``held_output``, added after the
+sign-off run R28, holds the HDR port until the next tile's peak fit has
+finished and fails on it (``BENCH FAIL tile 52 status 0x00000000, model
+0x00800000``), so that mutants now gives 28 of 30 and 17 of 20 in control
+logic. Gate-level
 simulation ran only in the sign-off runs of R28.

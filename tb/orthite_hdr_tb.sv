@@ -286,6 +286,7 @@ module orthite_hdr_tb;
   int   pix_gap_percent   = 0;
   int   hdr_stall_percent = 0;
   int   sts_stall_percent = 0;
+  logic hdr_block         = 1'b0;
   logic sts_block         = 1'b0;
   logic core_checks_on    = 1'b0;
 
@@ -500,7 +501,7 @@ module orthite_hdr_tb;
       hdr_stall_left = 100 + int'(ready_random[29:20]);
       hdr_ready <= 1'b0;
     end else begin
-      hdr_ready <= ready_random[6:0] % 100 >= hdr_stall_percent;
+      hdr_ready <= !hdr_block && ready_random[6:0] % 100 >= hdr_stall_percent;
     end
     sts_ready <= !sts_block && (ready_random[31:25] % 100 >= sts_stall_percent);
   end
@@ -1580,20 +1581,44 @@ module orthite_hdr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Peak fit behind a held HDR port
+  // ------------------------------------------------------------------
+
+  // hdr_ready is held at 0 from before the first window until
+  // LATENCY_LIMIT cycles after the second window's last beat. The second
+  // tile's peak fit completes within that time, because it comes before
+  // the tile's first HDR pixel. The first tile's warp meanwhile waits on
+  // the HDR output register, so its status beat shows whether the warp
+  // kept the fields it took at its start.
+  task automatic fit_behind_held_output(input int first, input int second);
+    drain();
+    hdr_block = 1'b1;
+    queue_segment(first);
+    queue_segment(second);
+    wait_input_idle();
+    wait_core_cycles(LATENCY_LIMIT);
+    hdr_block = 1'b0;
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
   // Pauses and reset edges
   // ------------------------------------------------------------------
 
   // Plan entries: 0 random pixels, 1 alternate image 3.5 pixels lower,
-  // 2 to 4 plain windows, all at the reset settings.
+  // 2 to 4 plain windows, 5 black window (no peak), all at the reset
+  // settings.
   task automatic run_pauses_and_reset_edges();
     int random_window;
     int shifted_window;
     int plain_window;
+    int black_window;
     int gaps [3];
 
     random_window  = plan_segment(0);
     shifted_window = plan_segment(1);
     plain_window   = plan_segment(2);
+    black_window   = plan_segment(5);
     window_checks_on = 1'b1;
 
     // long pause in row 37
@@ -1646,6 +1671,12 @@ module orthite_hdr_tb;
     // TILES and LAST across a register reset
     if (part_on("tiles")) begin
       tiles_across_reset(2);
+    end
+
+    // status fields across a held HDR port
+    if (part_on("held_output")) begin
+      fit_behind_held_output(black_window, shifted_window);
+      fit_behind_held_output(shifted_window, black_window);
     end
   endtask
 

@@ -397,14 +397,15 @@ def build():
     # ----------------------------------------------------------------
 
     # Entries: a window of random pixels, a textured window whose alternate
-    # image lies 3.5 pixels lower, and three plain windows, all at the
-    # reset settings. The plain windows also fill TILES and LAST.
+    # image lies 3.5 pixels lower, three plain windows and the black
+    # window, all at the reset settings. The plain windows also fill TILES
+    # and LAST, and the black and shifted tiles differ in no_peak, sx and sy.
     random_window = data.stream("random_pixels", window_stream(*random_pixels(702)))
     shifted = data.stream("shifted_down", window_stream(*textured(701, (0.75, 3.5), 0x100)))
     data.plan("pauses_and_reset_edges", [
         (SEGMENT, 0, data.segment(random_window)),
         (SEGMENT, 0, data.segment(shifted)),
-    ] + [(SEGMENT, 0, data.segment(streams[number])) for number in (0, 2, 5)])
+    ] + [(SEGMENT, 0, data.segment(streams[number])) for number in (0, 2, 5)] + [(SEGMENT, 0, black)])
 
     # The pause falls in row 37, so the shifted window's warp must read
     # rows 37 to 39, which arrive after it.
