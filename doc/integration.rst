@@ -98,8 +98,8 @@ drop must be budgeted on top of it.
 
 The block's power on the sign-off workload (the testbench's ``workload``
 run on the final netlist with extracted parasitics, typical corner) is
-given in the following table for the three layouts of run R20 and the two
-compact layouts of run R24, in the sign-off's own groups. The SRAM figures
+given in the following table for the five layouts of run R28, in the
+sign-off's own groups. The SRAM figures
 are estimates: their Liberty view is typical only, and each SRAM is
 counted at its Liberty power plus 5 mW. Stepping B's spares do not
 switch, and its rerouted nets add under 0.01 mW.
@@ -108,12 +108,12 @@ switch, and its rerouted nets add under 0.01 mW.
 Part                        Base        Revision    Stepping B  Compact     Compact
                             86 MHz      90 MHz      86 MHz      86 MHz      90 MHz
 ==========================  ==========  ==========  ==========  ==========  ==========
-Total (e)                   142.42 mW   146.67 mW   142.42 mW   141.43 mW   145.63 mW
-SRAMs (e)                   97.73 mW    99.94 mW    97.73 mW    97.74 mW    99.95 mW
-Standard cells              44.68 mW    46.72 mW    44.69 mW    43.69 mW    45.69 mW
-of which clock network      13.34 mW    13.95 mW    13.34 mW    13.41 mW    14.02 mW
-of which registers          16.79 mW    17.55 mW    16.80 mW    16.79 mW    17.55 mW
-of which logic              14.55 mW    15.23 mW    14.55 mW    13.48 mW    14.11 mW
+Total (e)                   144.65 mW   149.03 mW   144.66 mW   142.33 mW   146.59 mW
+SRAMs (e)                   97.74 mW    99.95 mW    97.74 mW    97.74 mW    99.94 mW
+Standard cells              46.91 mW    49.08 mW    46.91 mW    44.59 mW    46.65 mW
+of which clock network      14.77 mW    15.45 mW    14.77 mW    13.50 mW    14.11 mW
+of which registers          16.78 mW    17.55 mW    16.79 mW    16.76 mW    17.52 mW
+of which logic              15.35 mW    16.08 mW    15.35 mW    14.34 mW    15.02 mW
 ==========================  ==========  ==========  ==========  ==========  ==========
 
 The clock network's part counts the tree's buffers and gates; the clock pins'
@@ -170,15 +170,13 @@ its own timing models and is signed off at its own period (see the
 README's status).
 
 The ``clk_core`` insertion delay inside the block, the mean clock arrival
-at its registers, is 3.85 ns at ss_100C_1v60, 2.14 ns at tt_025C_1v80
-and 1.42 ns at ff_n40C_1v95 in the three layouts of release 1.3 (own
-clock check, run R20; sign-off reads 3.964 ns at ss), against 4.14 ns in
-release 1.2 (run R17) and 5.45 ns in release 1.1 (run R11); the
+at its registers, is 4.005 ns at ss_100C_1v60, 2.223 ns at tt_025C_1v80
+and 1.482 ns at ff_n40C_1v95 in the block's layouts (own clock check, run
+R28; sign-off reads 4.065 ns at ss, above the 4.0 ns target); the
 revision's and stepping B's tree is the base's. The registers' arrivals
-spread over 0.245, 0.139 and 0.099 ns at these corners. In the compact
-layouts the insertion is 3.969 ns at ss at sign-off (run R24), and the
-own clock check read 3.85, 2.14 and 1.42 ns at the three corners with a
-spread of 0.241, 0.155 and 0.118 ns (run R25). The timing
+spread over 0.250, 0.139 and 0.093 ns at these corners. In the compact
+layouts the own clock check reads 4.074, 2.263 and 1.499 ns with a spread
+of 0.273, 0.190 and 0.139 ns, and sign-off 4.215 ns at ss (run R28). The timing
 models carry the insertion, so
 the SoC must allow for the input hold that it implies at the slow
 corner, or balance its own clock to the block's.

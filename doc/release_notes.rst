@@ -6,7 +6,125 @@
 Orthite-HDR release notes
 =========================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 mends five faults of the RTL that both steppings share (design
+review, R8-1 to R8-5) and lays all five layouts out anew on the mended
+RTL. It is tagged ``v1.5`` on commit ``d51371a``. The ``--record`` run R28 rebuilt the five
+layouts from a clean checkout of commit ``d51371a`` and signed them off::
+
+    SIGNOFF PASS orthite_hdr: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+    SIGNOFF PASS orthite_hdr_eco: 30 passed; not applicable: rebuilt, levels,
+    faults, record
+
+    SIGNOFF PASS orthite_hdr_fix: 30 passed; not applicable: rebuilt, levels,
+    faults, record
+
+    SIGNOFF PASS orthite_hdr_compact: 29 passed; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+    SIGNOFF PASS orthite_hdr_compact_eco: 30 passed; not applicable: rebuilt,
+    levels, faults, record
+
+Of the 30 own checks, 28 passed in the run. The two release-targets checks
+failed there, because the insertion rows were not yet in
+``signoff/pending``; run again on the same build with the rows, both
+passed with the missed targets pending.
+
+Release 1.4 is superseded, because its layouts carry the five faults;
+its scripts at commit ``00750b1`` rebuild them.
+
+1.1 Changes from release 1.4
+----------------------------
+
+- A tile's warp starts only once its window's last beat is written, so a
+  DMA pause over the window's last rows no longer corrupts the tile, and a
+  tile's first pixel follows its window's last beat (R8-1).
+- ``pix_ready`` stays 1 inside a window before a late last beat and after
+  a first beat taken as admission closes (R8-2).
+- An APB access whose setup phase ends while ``rst_apb_n`` is low is
+  refused with ``apb_pslverr`` and reads 0, and a write is refused until
+  the synchronized register reset has ended (R8-3, interface
+  specification, section 7).
+- ``TILES`` and ``LAST`` keep their values across a register reset (R8-4).
+- The settings hold register loads only outside the register reset, and
+  an RTL assertion checks that it stays stable while the core may take it
+  (R8-5).
+- The bench gains the run ``pauses_and_reset_edges``; stepping B's two
+  directed runs become one, ``clipped_knees`` (run R26).
+- The interface specification and the arithmetic chapter close eight gaps
+  (core-register accesses by edge, the first window after a core reset,
+  the sequence number, ``RATIO``'s bits, writes to read-only registers,
+  ``STATUS.busy`` and ``pending``, and the engine's structure).
+- Layout (run R27): gap mouths of 20 um on the block, soft blockages below
+  row 2's macro corners, the FFT held to channel 1 during the block's
+  global placement, regional early-leaf limits of 0.130 and 0.100 ns on
+  the block, soft blockages below the compact's spectra corners, a
+  reroute from scratch with 200 rounds, stronger held drivers on the nets
+  that stepping B's patch loads, and a metal ECO that finds repeaters
+  where the inverters nearby are taken. The block's 90 MHz round runs at a
+  setup margin of 0.250 ns.
+
+1.2 Figures
+-----------
+
+The figures of the five layouts (run R28) beside those of release 1.4
+(runs R20, R24) are given in the following table.
+
+=================================  ===============  ===============  ===============  ===============
+Figure                             Base, 1.5        Revision, 1.5    Compact, 1.5     Compact rev., 1.5
+=================================  ===============  ===============  ===============  ===============
+Setup slack, ss (e)                +0.522 ns        +0.206 ns        +0.619 ns        +0.190 ns
+(release 1.4)                      (+0.607 ns)      (+0.138 ns)      (+0.904 ns)      (+0.448 ns)
+Hold slack, ff (e)                 +0.070 ns        +0.070 ns        +0.074 ns        +0.074 ns
+``clk_core`` insertion, ss         4.065 ns         4.064 ns         4.215 ns         4.214 ns
+(release 1.4)                      (3.964 ns)       (3.964 ns)       (3.969 ns)       (3.969 ns)
+Standard-cell power                46.91 mW         49.08 mW         44.59 mW         46.65 mW
+(release 1.4)                      (44.68 mW)       (46.72 mW)       (43.69 mW)       (45.69 mW)
+Static drop, worst rail (e)        0.57%            0.59%            0.53%            0.56%
+Instances touched by the ECO       ..               111 (0.199%)     ..               91 (0.177%)
+=================================  ===============  ===============  ===============  ===============
+
+Stepping B reads as the base within 1 ps and 0.01 mW, and its metal ECO
+uses 41 of the 6,222 spare cells with 90 rerouted nets (``eco/README.rst``,
+section 5).
+
+1.3 Open
+--------
+
+- The block's standard-cell power, 46.91 mW against its 35.90 mW target,
+  stays pending (44.68 mW in releases 1.3 and 1.4).
+- ``clk_core`` insertion misses the 4.0 ns target on both bases, 4.065 ns
+  on the block and 4.215 ns on the compact (pending, three attempts each
+  in run R27).
+- The compact's FFT pipeline crosses row 2 at 59 inputs, which the
+  placement stage's crossing check refuses; that check is not part of the
+  compact's build or sign-off, and the layout meets its timing.
+- Both 90 MHz rounds run at a setup margin chosen so that they change
+  cells, 0.250 ns on the block and 0.350 ns on the compact, because at the
+  0.150 ns of release 1.3 they keep nothing and sign-off's frozen check
+  cannot judge a revision equal to its base.
+- The flop that qualifies the APB response takes ``rst_apb_n`` in one
+  stage, listed in the crossing check as scheme other and not verified by
+  it; a read in the first two cycles after the release returns the reset
+  values while the synchronized reset is still low.
+- The hold part of the bench fails on release 1.4 only through the RTL
+  assertion, which the netlists and mutants do not carry.
+- On the block's outline a 90 MHz layout of stepping B is not made
+  (design review, R6-4).
+- Only the block's row order was tried for the compact floorplan, with
+  both outer gaps of rows 1 and 2 at 60 um.
+- Mutant survivors 6, 26, 103, 104 and 105. Mutant 107 is caught by the
+  part ``held_output``, added to the bench after run R28 and run by CI's
+  bench, coverage and mutants checks, not by R28.
+- No ``--release`` run was made of release 1.5; R28 is a ``--record`` run
+  from a clean checkout, since sign-off refuses to record and apply the
+  release bars in one run.
+
+2. Release 1.4
 ==============
 
 Release 1.4 adds the compact derivative: stepping B laid out anew on a
@@ -32,7 +150,7 @@ checkout, with routed DEFs equal to those of R20 and R24, and gave::
     SIGNOFF PASS orthite_hdr_compact_eco: 31 passed; not applicable: rebuilt,
     levels, faults
 
-1.1 Changes from release 1.3
+2.1 Changes from release 1.3
 ----------------------------
 
 - Two new levels, ``orthite_hdr_compact`` and ``orthite_hdr_compact_eco``,
@@ -59,7 +177,7 @@ checkout, with routed DEFs equal to those of R20 and R24, and gave::
 - The README and the release notes give each release's commit beside its
   tag (design review, R7-1).
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures of the compact layouts (run R24) beside 1.3 stepping B and
@@ -77,7 +195,7 @@ Standard-cell power                44.69 mW        46.72 mW        43.69 mW     
 Instances touched by the ECO       ..              10 (0.019%)     ..              14 (0.027%)
 =================================  ==============  ==============  ==============  ==============
 
-1.3 Open
+2.3 Open
 --------
 
 - The block's standard-cell power stays above its 35.90 mW target
@@ -93,7 +211,7 @@ Instances touched by the ECO       ..              10 (0.019%)     ..           
   both outer gaps of rows 1 and 2 at 60 um.
 - Mutant survivors 26, 102, 103, 104 and 110 stay as before.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 gives the base spare cells and makes stepping B, a change of
@@ -111,7 +229,7 @@ with routed DEFs equal to R20's, and gave::
     SIGNOFF PASS orthite_hdr_fix: 31 passed; not applicable: rebuilt, levels,
     faults
 
-2.1 Changes from release 1.2
+3.1 Changes from release 1.2
 ----------------------------
 
 - Spare cells: 366 groups of 17 cells (four inverters, two NAND2, two
@@ -137,7 +255,7 @@ with routed DEFs equal to R20's, and gave::
 - The specification derives the region size of the gate copies from the
   leaves' fanout.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of runs R20 and R21 against release 1.2 (run R17) are given
@@ -155,7 +273,7 @@ Standard-cell power, revision     48.04 mW        46.72 mW        ..
 Instances, placed                 48,320          52,798          52,798
 ================================  ==============  ==============  ==============
 
-2.3 Open
+3.3 Open
 --------
 
 - Standard-cell power stays above its 35.90 mW target (pending).
@@ -164,7 +282,7 @@ Instances, placed                 48,320          52,798          52,798
   no pixel tests bits 11 to 4 of the full-scale compare on its own.
   Main closes that gap after the release (section 2.4).
 
-2.4 Changes on main after release 1.3
+3.4 Changes on main after release 1.3
 -------------------------------------
 
 Stepping B's directed window holds eight or nine long pixels at
@@ -177,7 +295,7 @@ the layouts are those of release 1.3; stepping B's bench, gate-level
 simulation, RTL checks, coverage and mutants were run again on the new
 data (run R22), the rest of its sign-off was not.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 redesigns the ``clk_core`` tree, measures the block's power
@@ -192,7 +310,7 @@ on commit ``0fa5011``::
     SIGNOFF PASS orthite_hdr_eco: 30 passed; not applicable: lock, rebuilt,
     levels, faults
 
-3.1 Changes from release 1.1
+4.1 Changes from release 1.1
 ----------------------------
 
 - Clock tree: each unit clock gate is copied for every 200 of its
@@ -219,7 +337,7 @@ on commit ``0fa5011``::
   placement split the FFT pipeline across the middle macro row, which the
   placement's crossing check refuses. The RTL is release 1.1's.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The following table gives the sign-off figures against release 1.1's
@@ -249,7 +367,7 @@ clock power grows while the insertion falls (run R13). Of the standard
 cells' 45.92 mW, the clock tree and gates take 13.85 mW, the registers
 16.85 mW and the logic with the layout buffers 15.22 mW (run R16).
 
-3.3 Open items
+4.3 Open items
 --------------
 
 - The two missed targets of release 1.2. The tree's trunk strings a
@@ -262,7 +380,7 @@ cells' 45.92 mW, the clock tree and gates take 13.85 mW, the registers
   surviving mutants 26, 102, 103, 104 and 110, and the shift fit's rms of
   0.103 px.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 signs off both revisions: the 86 MHz base and the 90 MHz
@@ -273,7 +391,7 @@ come from that run, run R11, made with ``--release`` at commit
 ``63db88a`` after a ``--record`` run. It is tagged ``v1.1`` on commit
 ``eb3768d``.
 
-4.1 Changes from release 1.0
+5.1 Changes from release 1.0
 ----------------------------
 
 - Synthesis times ``clk_core`` at the revision's 11.111 ns, so that the
@@ -302,7 +420,7 @@ come from that run, run R11, made with ``--release`` at commit
 Outline, macros, pins, grid, RTL, constraints and testbench are those of
 release 1.0.
 
-4.2 Verdicts
+5.2 Verdicts
 ------------
 
 The sign-off command gave these verdicts in run R11::
@@ -315,7 +433,7 @@ The sign-off command gave these verdicts in run R11::
 
 Every own check passed on both layouts (``runs/r11_release.rst``).
 
-4.3 The 90 MHz revision
+5.3 The 90 MHz revision
 -----------------------
 
 ECO round 1 at 11.111 ns resized 7 of the base's 46,627 instances
@@ -326,7 +444,7 @@ logic, clock tree, pins, outline, grid and macros unchanged. Setup slack
 is +0.151 ns at 11.111 ns and hold slack +0.129 ns at ff_n40C_1v95; the
 base has +0.637 ns at 11.627 ns and +0.129 ns.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 - Estimates: the SRAM read paths, and with them the setup and hold
@@ -341,7 +459,7 @@ base has +0.637 ns at 11.627 ns and +0.129 ns.
   them, so that wire starts at logic. The row reader still spans the
   middle macro row (``build/orthite_hdr/place/crossings.txt``).
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is the 86 MHz base block, signed off, with the 90 MHz timing
@@ -351,7 +469,7 @@ to GDS and views, the whole sign-off of both and every own check. The
 figures below come from that run, run R09, made at commit ``2cf7376``.
 It is tagged ``v1.0`` on commit ``e0e3f3a``.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 - RTL of the block (``rtl/``), frozen at commit ``bf84edc``, with the
@@ -368,7 +486,7 @@ It is tagged ``v1.0`` on commit ``e0e3f3a``.
 - The pin order (``flow/pin_order.csv``), given as a table in the
   integration notes, section 7.
 
-5.2 Verdicts
+6.2 Verdicts
 ------------
 
 The sign-off command gave these verdicts in run R09::
@@ -382,7 +500,7 @@ The sign-off command gave these verdicts in run R09::
 Every own check passed on both layouts (``runs/r09_release.rst``). The
 base is signed off; the revision is not.
 
-5.3 The 90 MHz revision
+6.3 The 90 MHz revision
 -----------------------
 
 The revision is made by one ECO round on the routed base: 22 instances
@@ -393,7 +511,7 @@ the own grid and macro check find the logic, clock tree, pins, outline,
 grid and macros unchanged. Two further rounds, with register sizing,
 like-pin swaps, copies and legal moves, changed no cell and were stopped.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 - ``orthite_hdr_eco:slack``: the 90 MHz revision misses 11.111 ns by

@@ -275,8 +275,14 @@ so that the radix-8 twiddle multiplier keeps both of its register stages
 in one channel. A wire across a macro row costs about 0.4 ns of inverters
 and wire at the slow corner (run R10), and belongs on a path that has time
 for it, ahead of a register, not between a register and the adders that
-follow it. The placement script holds this in two ways:
+follow it. The placement script holds this in three ways:
 
+* During global placement the block's FFT cells are held to channel 1
+  west of 2,000 um and 90 um clear of row 2 (``pipeline_channel`` in
+  ``flow/settings.tcl``), and the region is removed before legalization.
+  Without it the netlist of release 1.5 was split between channels 1 and
+  2 on every floorplan tried (run R27). The compact derivative has no
+  such region, and its FFT crosses row 2 at 59 inputs (section 12).
 * After global placement every cell of the FFT pipeline that stands
   beyond a macro row from the centre of its loads moves there, its loads
   found through the placer's buffers (``load_guides`` in
@@ -290,10 +296,12 @@ follow it. The placement script holds this in two ways:
   (``flow/crossings.tcl``, ``build/orthite_hdr/place/crossings.txt``) and
   stops on a crossing inside the FFT pipeline after logic.
 
-Placement regions are not used: this placer keeps a region closed to all
-other cells during global placement, which pushed the row reader and the
-peak unit out of channel 1, and every region trial of run R10 overflowed
-global routing at the central gap of row 2.
+A region kept through the whole flow is not used: this placer keeps a
+region closed to all other cells during global placement, which pushed
+the row reader and the peak unit out of channel 1, every region trial of
+run R10 overflowed global routing at the central gap of row 2, and the
+regions of run R27 that covered the whole channel or its upper part
+crowded row 2's port-0 pins.
 
 Utilization is taken as OpenROAD reports it, the standard cells and macros
 over the core area, on the synthesized netlist with scan flops before taps,
@@ -410,8 +418,11 @@ R11 to 46,627 instances without fill, taps and decaps.
 9. RTL freeze
 =============
 
-The RTL is frozen at commit ``bf84edc``, the last commit that changed
-``rtl/``. The freeze rests on three results. The ten testbench runs cover
+The RTL was frozen at commit ``bf84edc``. Five faults found in it after
+release 1.4 (design review, R8-1 to R8-5) were mended at commit
+``5db5c8e``, with the hold register's assertion at ``b173163``, the last
+commit that changed ``rtl/``; the mends were laid out anew (runs R27,
+R28). The freeze rests on three results. The ten testbench runs cover
 99.30% of lines and 99.07% of branches. In a trial (run R01) that
 synthesized and placed the RTL at 10.555 ns, the 90 MHz period less the
 0.556 ns freeze margin, placed timing at ss_100C_1v60 with scan flops,
@@ -436,7 +447,10 @@ RTL unit by unit and were read against the rules above (design review,
 R5-5 to R5-7); they saved about 2.0 mW of register power (run R14). With
 that netlist, however, placement split the FFT pipeline across the middle
 macro row, which the placement stage's crossing check refuses (R4-1), so
-the RTL of this release is that of ``bf84edc``.
+the RTL stayed that of ``bf84edc`` until the mends of ``5db5c8e``. With
+their netlist the placer split the FFT again on every floorplan tried,
+and the block's global placement now holds the pipeline to channel 1
+(section 6, run R27).
 
 10. Steppings
 =============
@@ -667,30 +681,30 @@ every 102.35 um across, a sixth of the macro-row pitch of 614.1 um.
 ------------
 
 The figures of the compact layouts are given in the following table, from
-their record run R24, and from the own checks of the release run R25 on
-the same layouts for the sink spread and the spares' reach. Standard-cell
-power is the sign-off's workload power less the SRAMs' estimate.
+the record run R28 and its own checks. Standard-cell power is the
+sign-off's workload power less the SRAMs' estimate.
 
 =======================================  ===================  ===================
 Figure                                   Compact base         Compact revision
 =======================================  ===================  ===================
 ``clk_core`` period                      11.627 ns            11.111 ns
-Setup slack, ss_100C_1v60                +0.904 ns            +0.448 ns
-Hold slack, ff_n40C_1v95                 +0.085 ns            +0.085 ns
-Overflow at global route                 0 (run R23)          ..
-``clk_core`` insertion, ss               3.969 ns             3.969 ns
-Sink spread, ss / tt / ff (own check)    0.241 / 0.155 /      the base's tree
-                                         0.118 ns
-Standard-cell power, workload            43.69 mW             45.69 mW
-Static drop, worst rail                  0.50%                0.51%
-Spare groups, cells, area                239, 4,063,          the base's cells
-                                         28,708 um2
-Farthest register from a full group      129.1 um             ..
-Instances touched by the ECO round       ..                   14 of 51,324
-                                                              (0.027%)
+Setup slack, ss_100C_1v60                +0.619 ns            +0.190 ns
+Hold slack, ff_n40C_1v95                 +0.074 ns            +0.074 ns
+Overflow at global route                 0 (run R27)          ..
+``clk_core`` insertion, ss               4.215 ns, above the  4.214 ns
+                                         4.0 ns target
+Sink spread, ss / tt / ff (own check)    0.273 / 0.190 /      the base's tree
+                                         0.139 ns
+Standard-cell power, workload            44.59 mW             46.65 mW
+Static drop, worst rail                  0.53%                0.56%
+Spare groups, cells                      239, 4,063           the base's cells
+Farthest register from a full group      124.2 um             ..
+Instances touched by the ECO round       ..                   91 of 51,329
+                                                              (0.177%)
 =======================================  ===================  ===================
 
-The base's standard-cell power lies 1.0 mW under 1.3 stepping B's
-44.69 mW on the block's outline, because the shorter wires of the smaller
-die take 1.1 mW less in the buffers that repair puts on data nets; the
-clock tree takes the same.
+The base's standard-cell power lies 2.3 mW under stepping B's 46.91 mW on
+the block's outline (run R28). Its FFT pipeline is not held to channel 1,
+and the placement stage's crossing check counts 59 of its inputs driven
+across row 2; the check is not part of the compact's build or sign-off,
+and the layout meets its timing (run R27).

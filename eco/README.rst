@@ -204,18 +204,26 @@ three steps.
    10% under the limit, because sign-off has read slews up to 9% above
    this extraction.
 
-The result of run R20 is given in the following table.
+The result on the base of release 1.5 (run R28) is given in the
+following table, beside that of release 1.3 (run R20).
 
-======================================  ==================================
-Figure                                  Value
-======================================  ==================================
-Patch gates, repeaters                  29, 20
-Spare cells used                        49 of 6,222
-Nets rerouted                           99
-Wire of the rerouted nets               7,018 um (met3 4,098, met4 1,987)
-Cells added, removed, moved, resized    0
-Front-end layers and li1 against base   identical
-======================================  ==================================
+======================================  ==================================  ==================================
+Figure                                  Release 1.5                         Release 1.3
+======================================  ==================================  ==================================
+Patch gates, repeaters                  29, 12                              29, 20
+Spare cells used                        41 of 6,222                         49 of 6,222
+Nets rerouted                           90                                  99
+Wire of the rerouted nets               6,544 um (met3 3,935, met4 1,714)   7,018 um (met3 4,098, met4 1,987)
+Cells added, removed, moved, resized    0                                   0
+Front-end layers and li1 against base   identical (own check, R28)          identical
+======================================  ==================================  ==================================
+
+The patch loads the buffered nets of ``apb_paddr``, ``apb_psel`` and
+``apb_pwrite``, the next-state nets of the registers that it changes and
+the outputs of ``diff_long``. The base gives the drivers of those nets
+drive 4 (``patch_port_buffers``, ``patch_registers`` and
+``patch_sources`` in ``flow/settings.tcl``), so that the patch's load
+keeps their slew under 0.45 ns.
 
 The targets of stepping B are given in the following table. The Makefile
 includes them from ``flow/stepping_b.mk``, ``flow/metal_eco.mk`` and

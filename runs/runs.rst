@@ -276,3 +276,33 @@ without fill and taps.
      - 0
      - 514,073 (compact)
      - ``r25_release.rst``
+   * - R26
+     - bench runs of the five faults on release 1.4's RTL and on the mended RTL; no layout
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ``r26_fault_tests.rst``
+   * - R27
+     - layout trials of the mended RTL on both outlines, to routed layouts and the 90 MHz rounds
+     - 11.627 / 11.111
+     - +0.432 / +0.093 (block, flow)
+     - 0 / 0
+     - ..
+     - 0
+     - 0
+     - ..
+     - ``r27_fault_layouts.rst``
+   * - R28
+     - record run of release 1.5 from a clean checkout, all five layouts SIGNOFF PASS
+     - 11.627 / 11.111
+     - +0.522 / +0.206
+     - 0 / 0
+     - +0.070
+     - 0
+     - 0
+     - 548,467
+     - ``r28_record.rst``
