@@ -290,7 +290,9 @@ Margin      Touched   Setup at 11.111 ns (flow)
 0.550 ns    46        +0.461 ns
 ==========  ========  =========================
 
-On the released compact base, round 1 at 0.350 ns resizes 14 of 51,324
-instances (0.027%) and lifts setup at 11.111 ns from +0.273 to +0.348 ns
-on the flow's extraction; it is the compact revision (run R24). Rounds 2
-and 3 were not run on this base.
+On the compact base of release 1.5, round 1 at 0.350 ns resizes 91 of
+51,329 instances (0.177%) and lifts setup at 11.111 ns to +0.113 ns on
+the flow's extraction; it is the compact revision, which sign-off reads
+at +0.190 ns (runs R27, R28). On release 1.4's compact base the same
+round resized 14 instances (run R24). Rounds 2 and 3 were not run on
+these bases.
